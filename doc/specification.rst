@@ -1,0 +1,234 @@
+Tapiolite-LRP specification
+===========================
+
+Tapiolite-LRP is the layered-depth passthrough reprojector of the headset
+SoC, hardened as one ASAP7 macro that runs at 889 ps (1.125 GHz) at the SS
+corner (0.63 V, 100 C). The SoC carries two instances, one per camera and
+eye. Each frame is warped in under a third of the display period, and the
+block idles for the rest, so clock gating and operand isolation set its
+power. What is seen at the ports and registers is given in
+:doc:`interface`. This page is the plan of the implementation: its units,
+pipeline, clocking, floorplan and the budgets they rest on.
+
+The block is one level, ``tapiolite``, implemented flat. At about 50,000
+cells and ten macros a partition buys nothing, so the sign-off timing of the
+block is its flat timing.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - modules
+     - function
+   * - reset and clocking
+     - ``reset_sync``, ``clock_gate``, ``sync_2ff``
+     - reset synchronizers, clock-gate and synchronizer wrappers
+   * - register port
+     - ``reg_frontend``, ``reg_file``
+     - four-phase handshake on ``reg_clk``, registers on ``clk``
+   * - decomposition
+     - ``decomp_top`` and its units
+     - ingest and histogram, two-means, read-back, classify and blend,
+       layers queue, two tile buffers
+   * - warp control
+     - ``warp_top``, ``mesh_loader``, ``fill_writer``, ``window_store``,
+       ``warp_sequencer``, ``coord_interp``, ``window_address``,
+       ``output_queue``
+     - mesh records, window fill, bank schedule, coordinates, window
+       addressing, output queue
+   * - sampler lanes
+     - ``warp_lanes``, ``sampler_lane``, ``compositor``
+     - quad select, bilinear filter, composite
+   * - memories
+     - ``tile_buffer_ram``, ``window_bank_ram``
+     - wrappers of ``fakeram_256x64`` (two) and ``fakeram7_64x256`` (eight)
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - period
+     - domain
+   * - ``clk``
+     - ``clk``
+     - 889 ps in ``func``, 10 ns in ``shift``
+     - everything but the register port front end
+   * - ``reg_clk``
+     - ``reg_clk``
+     - 10 ns
+     - register port front end, asynchronous to ``clk``
+
+Uncertainty is 27 ps for setup and 8 ps for hold on both clocks in both
+modes.
+
+Each domain has its own active-low reset, ``rst_n`` and ``reg_rst_n``. Each
+one passes a two-flop synchronizer whose first flop samples the pin, so
+both the assertion and the release of the reset reach the logic on a clock
+edge. An earlier plan asserted the reset asynchronously and ANDed it into
+the port handshakes, but a reset falling at a random point in the cycle can
+then drop a ready or valid too late for the partner's setup time, and the
+partner's flops may disagree about whether a beat moved. With the assertion
+synchronized, the AND gates on every ``*_valid``, ``*_ready`` and
+``reg_ack`` output are driven from the synchronizer flop and timed as
+ordinary paths. The AND still matters: it drops a port one cycle before the
+port's own flop has been cleared by the synchronous reset.
+
+Every other flop is reset synchronously or not at all, so every flop but
+the synchronizers can become an SDFH scan flop, which has no reset pin. A
+synchronous reset needs clock edges, so the synchronized reset is ORed into
+every clock-gate enable and every gate is open during reset.
+
+Minimum reset length
+~~~~~~~~~~~~~~~~~~~~
+
+A reset must be held for 40 ns, with both clocks running. For ``rst_n`` the
+longest path is to the register port: two ``clk`` edges into the core
+synchronizer (1.8 ns), then two or three ``reg_clk`` edges through the
+front end's synchronizer of the core reset (up to 30 ns), so that the front
+end has dropped its request level before the core leaves reset. Ten
+nanoseconds of margin round it to 40 ns. For ``reg_rst_n`` the front end
+needs two ``reg_clk`` edges (20 ns) and the core's synchronizer of the
+register-side reset two ``clk`` edges more, so 40 ns covers it too.
+
+Modes
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``scan_en``
+     - ``scan_mode``
+     - clocks
+     - port budget outside
+   * - ``func``
+     - 0
+     - 0
+     - ``clk`` 889 ps, ``reg_clk`` 10 ns
+     - 445 ps memory side, 355 ps mesh and pixels, 4.5 ns register port
+   * - ``shift``
+     - 1
+     - 1
+     - both 10 ns
+     - 4.0 ns on every port
+
+In ``shift`` every clock gate is forced open through its test enable, and
+the reset synchronizers are bypassed so that the reset pins control reset
+directly.
+
+Decomposition
+-------------
+
+Ingest writes each camera pixel of a tile into one of the two tile buffers
+and counts it into a 16-bin histogram of 9-bit counters. At the tile's last
+pixel the counts are copied into a second set, so the next tile's histogram
+builds at once. The two-means unit runs on the copy for a fixed number of
+cycles. The tile is read back in raster order right after its ingest, one
+pixel a cycle, into a FIFO as deep as the two-means latency. Classify takes
+pixels from the FIFO once the split is known, with the old background
+texel from ``bg_data`` for the same pixel, and emits one ``layer_data``
+beat a cycle.
+
+Ingest of tile N+1 overlaps the read-back of tile N, so each buffer is busy
+512 cycles in every two tiles and the pass sustains one pixel a cycle, 256
+cycles a tile. The bin of each pixel is stored beside it in the tile
+buffer (texel bits 58:55), so classify does not need the depth range again.
+
+Warp
+----
+
+Each output tile is 16 x 16 pixels, produced as 128 adjacent pairs. The
+source window of each layer is 32 x 32 texels, stored as 16 x 16 quads in
+four ``fakeram7_64x256`` banks, one 256-bit quad a word. Quad (qx, qy) lies
+in bank {qy[0], qx[0]} at address {qy[3:1], qx[3:1]}, so any quad-aligned
+4 x 4 window reads one word from each bank in one cycle. Which bank holds
+the window's first quad depends on the origin's parity, so the lane swaps
+the four words by that parity before it selects.
+
+Fill and warp share the single-port banks. A tile takes 256 fill cycles
+(the foreground window, then the background window) and 128 read cycles,
+so an output tile leaves every 384 cycles. The warp pipeline drains while
+the next tile fills.
+
+Pipeline from the window read
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - stage
+   * - E0
+     - bank address sampled (window read)
+   * - E1
+     - bank data, parity swap, 9:1 quad select, presence and age,
+       absent-texel substitution
+   * - E2, E3
+     - horizontal interpolation: multiply, then add and round
+   * - E4, E5
+     - vertical interpolation: multiply, then add and round
+   * - E6
+     - composite
+   * - E7
+     - output register, ``pix_data`` at the port
+
+A pair is at the port 7 cycles after its window read, against the
+specification's limit of 9.
+
+Clock gating, isolation and power
+---------------------------------
+
+Clock gates are ``ICGx1_ASAP7_75t_R`` behind the ``clock_gate`` wrapper,
+with the test enable on ``scan_en`` and the synchronized reset ORed into
+the enable. Each unit has a coarse gate on its busy state, and each
+pipeline stage's register group a fine gate on the valid of the stage
+before it. The input pin registers are gated on the pin's valid ANDed with
+the block's own registered ready, so that the 640 fill, camera and
+background pin flops do not clock while a source waits. Where multiplier
+operands can move without a valid result, they are ANDed with a copy of
+the stage valid, one copy for about 32 operand bits. SRAM ``ce_in`` is low
+when a bank is not accessed.
+
+Floorplan
+---------
+
+The outline is a provisional 240 x 160 um until RTL freeze, when the
+measured cell area sets the 1.5:1 outline at 56% utilization. The macros
+take 13,853 um2 (eight banks of 33.25 x 46.8 um and two tile buffers of
+16.72 x 42.0 um).
+
+::
+
+   north pins: cam, bg, layer (west-centre), fill (over both channels)
+   +--------------------------------------------------------------+
+   | TB0 TB1  decomposition    fill staging   register file, CDC   |  east pins:
+   +------+-------+------+-----------+------+-------+------+-------+  reg, clocks,
+   | FG0  | fg    | FG1  | warp ctrl | BG0  | bg    | BG1  |          scan
+   | MY   | lane  | R0   | compositor| MY   | lane  | R0   |
+   | FG2  |channel| FG3  | coords    | BG2  |channel| BG3  |
+   +------+-------+------+-----------+------+-------+------+
+   south pins: mesh and pix, at the middle
+
+The eight banks stand in four columns of two, flush with the south core
+edge. Each column faces a lane channel with its pin edge, so that each
+lane's 1,024 read bits stay inside its channel. The tile buffers sit in the
+north band under the camera and layer pins, TB0 mirrored and TB1 not, with
+the ingest and classify logic in a channel between their pin edges.
+
+The power grid has M1 and M2 rails, straps on M5 and M6 (also over the
+macros, whose supply pins are on M4) and a mesh on M8 and M9, whose straps
+are the block's supply pins. Signals use M1 to M7.
+
+Scan
+----
+
+Sixteen chains: fifteen on ``clk`` and one on ``reg_clk``, never mixing
+clocks and never ending on a synchronizer's first stage. The reset
+synchronizer flops stay unscanned.
