@@ -1,0 +1,400 @@
+// A sampler lane filters one layer's pixel pair out of the 4 x 4 texel window that its
+// four banks return. The bank words are placed by the window origin's parity, each pixel's
+// four texels are picked by its offsets, and texels without their present bit take the
+// nearest texel's value. The bilinear filter then runs as a multiply stage and an add
+// stage in each direction, with the nearest texel's present bit and age alongside.
+module sampler_lane (
+  input  logic          clk,
+  input  logic          rst,
+  input  logic          scan_en,
+  input  logic          read,
+  input  logic          read_layer,
+  input  logic [33:0]   side,
+  input  logic [1023:0] rdata,
+  output logic          rdata_layer,
+  output logic          out_valid,
+  output logic          out_layer,
+  output logic [1:0]    out_present,
+  output logic [15:0]   out_age,
+  output logic [59:0]   out_color,
+  output logic [31:0]   out_depth
+);
+
+  // stage valids and isolation copies
+  logic        clk_control;
+  logic [5:0]  valid;
+  (* keep *) logic [15:0] horizontal_enable;
+  (* keep *) logic [7:0]  vertical_enable;
+
+  clock_gate u_gate_control (
+    .clk        (clk),
+    .enable     (rst | read | (|valid)),
+    .test_enable(scan_en),
+    .gated_clk  (clk_control)
+  );
+
+  always_ff @(posedge clk_control) begin
+    if (rst) begin
+      valid <= '0;
+      horizontal_enable <= '0;
+      vertical_enable <= '0;
+    end else begin
+      valid <= {valid[4:0], read};
+      horizontal_enable <= {16{valid[0]}};
+      vertical_enable <= {8{valid[2]}};
+    end
+  end
+
+  assign out_valid = valid[5];
+
+  // E0 sideband
+  logic        clk_0;
+  logic        layer_0;
+  logic [33:0] side_0;
+
+  clock_gate u_gate_0 (
+    .clk        (clk),
+    .enable     (rst | read),
+    .test_enable(scan_en),
+    .gated_clk  (clk_0)
+  );
+
+  always_ff @(posedge clk_0) begin
+    layer_0 <= read_layer;
+    side_0 <= side;
+  end
+
+  assign rdata_layer = layer_0;
+
+  // bank texels by physical row and column
+  logic [63:0] bank_texel [4][4];
+
+  for (genvar row = 0; row < 4; row++) begin : texel_row
+    for (genvar column = 0; column < 4; column++) begin : texel_column
+      localparam int BANK = 2 * (row / 2) + column / 2;
+      localparam int TEXEL = 2 * (row % 2) + column % 2;
+
+      assign bank_texel[row][column] = rdata[256 * BANK + 64 * TEXEL +: 64];
+    end
+  end
+
+  // E1 select, nearest texel and substitution
+  logic        clk_1;
+  logic        layer_1;
+  logic [45:0] corner_1 [2][4];
+  logic [1:0]  present_1;
+  logic [7:0]  age_1 [2];
+  logic [5:0]  fx_1 [2];
+  logic [5:0]  fy_1 [2];
+
+  clock_gate u_gate_1 (
+    .clk        (clk),
+    .enable     (rst | valid[0]),
+    .test_enable(scan_en),
+    .gated_clk  (clk_1)
+  );
+
+  logic [45:0] corner_next [2][4];
+  logic [1:0]  present_next;
+  logic [7:0]  age_next [2];
+  logic [5:0]  fx_next [2];
+  logic [5:0]  fy_next [2];
+
+  always_ff @(posedge clk_1) begin
+    layer_1 <= layer_0;
+    corner_1 <= corner_next;
+    present_1 <= present_next;
+    age_1 <= age_next;
+    fx_1 <= fx_next;
+    fy_1 <= fy_next;
+  end
+
+  for (genvar pixel = 0; pixel < 2; pixel++) begin : select_pixel
+    logic [1:0] dx;
+    logic [1:0] dy;
+    logic [5:0] fx;
+    logic [5:0] fy;
+    logic [1:0] dx_right;
+    logic [1:0] dy_bottom;
+    logic [1:0] dx_nearest;
+    logic [1:0] dy_nearest;
+
+    assign dx = side_0[16 * pixel + 2 +: 2];
+    assign dy = side_0[16 * pixel + 4 +: 2];
+    assign fx = side_0[16 * pixel + 6 +: 6];
+    assign fy = side_0[16 * pixel + 12 +: 6];
+    assign dx_right = dx + 2'd1;
+    assign dy_bottom = dy + 2'd1;
+    assign dx_nearest = dx + {1'b0, fx[5]};
+    assign dy_nearest = dy + {1'b0, fy[5]};
+
+    // window position to physical row and column
+    logic [1:0] left_column;
+    logic [1:0] right_column;
+    logic [1:0] nearest_column;
+    logic [1:0] top_row;
+    logic [1:0] bottom_row;
+    logic [1:0] nearest_row;
+
+    assign left_column = {side_0[0] ^ dx[1], dx[0]};
+    assign right_column = {side_0[0] ^ dx_right[1], dx_right[0]};
+    assign nearest_column = {side_0[0] ^ dx_nearest[1], dx_nearest[0]};
+    assign top_row = {side_0[1] ^ dy[1], dy[0]};
+    assign bottom_row = {side_0[1] ^ dy_bottom[1], dy_bottom[0]};
+    assign nearest_row = {side_0[1] ^ dy_nearest[1], dy_nearest[0]};
+
+    logic [3:0] left_select;
+    logic [3:0] right_select;
+    logic [3:0] nearest_column_select;
+    logic [3:0] top_select;
+    logic [3:0] bottom_select;
+    logic [3:0] nearest_row_select;
+    logic [3:0] nearest_corner_select;
+
+    for (genvar i = 0; i < 4; i++) begin : decode
+      assign left_select[i] = left_column == 2'(i);
+      assign right_select[i] = right_column == 2'(i);
+      assign nearest_column_select[i] = nearest_column == 2'(i);
+      assign top_select[i] = top_row == 2'(i);
+      assign bottom_select[i] = bottom_row == 2'(i);
+      assign nearest_row_select[i] = nearest_row == 2'(i);
+      assign nearest_corner_select[i] = {fy[5], fx[5]} == 2'(i);
+    end
+
+    // column select in every physical row
+    logic [46:0] left_sample [4];
+    logic [46:0] right_sample [4];
+
+    always_comb begin
+      for (int row = 0; row < 4; row++) begin
+        left_sample[row] = '0;
+        right_sample[row] = '0;
+        for (int column = 0; column < 4; column++) begin
+          left_sample[row] |= {bank_texel[row][column][54], bank_texel[row][column][45:0]} & {47{left_select[column]}};
+          right_sample[row] |= {bank_texel[row][column][54], bank_texel[row][column][45:0]} & {47{right_select[column]}};
+        end
+      end
+    end
+
+    // row select into T00, T10, T01, T11
+    logic [46:0] corner [4];
+
+    always_comb begin
+      for (int i = 0; i < 4; i++) begin
+        corner[i] = '0;
+      end
+      for (int row = 0; row < 4; row++) begin
+        corner[0] |= left_sample[row] & {47{top_select[row]}};
+        corner[1] |= right_sample[row] & {47{top_select[row]}};
+        corner[2] |= left_sample[row] & {47{bottom_select[row]}};
+        corner[3] |= right_sample[row] & {47{bottom_select[row]}};
+      end
+    end
+
+    // nearest texel
+    logic [46:0] nearest;
+    logic [7:0]  nearest_age;
+
+    always_comb begin
+      nearest = '0;
+      for (int i = 0; i < 4; i++) begin
+        nearest |= corner[i] & {47{nearest_corner_select[i]}};
+      end
+    end
+
+    always_comb begin
+      nearest_age = '0;
+      for (int row = 0; row < 4; row++) begin
+        for (int column = 0; column < 4; column++) begin
+          nearest_age |= bank_texel[row][column][53:46] & {8{nearest_row_select[row] & nearest_column_select[column]}};
+        end
+      end
+    end
+
+    // absent texels take the nearest texel
+    for (genvar i = 0; i < 4; i++) begin : substitute
+      assign corner_next[pixel][i] = corner[i][46] ? corner[i][45:0] : nearest[45:0];
+    end
+
+    assign present_next[pixel] = nearest[46];
+    assign age_next[pixel] = nearest_age;
+    assign fx_next[pixel] = fx;
+    assign fy_next[pixel] = fy;
+  end
+
+  // E2 horizontal multiply
+  logic        clk_2;
+  logic        layer_2;
+  logic [45:0] row_sum_2 [2][2];
+  logic [45:0] row_carry_2 [2][2];
+  logic [3:0]  row_round_2 [2][2];
+  logic [1:0]  present_2;
+  logic [7:0]  age_2 [2];
+  logic [5:0]  fy_2 [2];
+
+  clock_gate u_gate_2 (
+    .clk        (clk),
+    .enable     (rst | valid[1]),
+    .test_enable(scan_en),
+    .gated_clk  (clk_2)
+  );
+
+  logic [45:0] row_sum_next [2][2];
+  logic [45:0] row_carry_next [2][2];
+  logic [3:0]  row_round_next [2][2];
+
+  always_ff @(posedge clk_2) begin
+    layer_2 <= layer_1;
+    row_sum_2 <= row_sum_next;
+    row_carry_2 <= row_carry_next;
+    row_round_2 <= row_round_next;
+    present_2 <= present_1;
+    age_2 <= age_1;
+    fy_2 <= fy_1;
+  end
+
+  for (genvar pixel = 0; pixel < 2; pixel++) begin : horizontal_pixel
+    for (genvar row = 0; row < 2; row++) begin : horizontal_row
+      for (genvar channel = 0; channel < 4; channel++) begin : horizontal_channel
+        localparam int LOW = 10 * channel;
+        localparam int WIDTH = (channel == 3) ? 16 : 10;
+
+        lerp_product #(
+          .WIDTH(WIDTH)
+        ) u_product (
+          .enable     (horizontal_enable[8 * pixel + 4 * row + channel]),
+          .weight     (fx_1[pixel]),
+          .from_value (corner_1[pixel][2 * row][LOW +: WIDTH]),
+          .to_value   (corner_1[pixel][2 * row + 1][LOW +: WIDTH]),
+          .sum        (row_sum_next[pixel][row][LOW +: WIDTH]),
+          .carry      (row_carry_next[pixel][row][LOW +: WIDTH]),
+          .round_carry(row_round_next[pixel][row][channel])
+        );
+      end
+    end
+  end
+
+  // E3 horizontal add and round
+  logic        clk_3;
+  logic        layer_3;
+  logic [45:0] row_value_3 [2][2];
+  logic [1:0]  present_3;
+  logic [7:0]  age_3 [2];
+  logic [5:0]  fy_3 [2];
+
+  clock_gate u_gate_3 (
+    .clk        (clk),
+    .enable     (rst | valid[2]),
+    .test_enable(scan_en),
+    .gated_clk  (clk_3)
+  );
+
+  logic [45:0] row_value_next [2][2];
+
+  always_ff @(posedge clk_3) begin
+    layer_3 <= layer_2;
+    row_value_3 <= row_value_next;
+    present_3 <= present_2;
+    age_3 <= age_2;
+    fy_3 <= fy_2;
+  end
+
+  for (genvar pixel = 0; pixel < 2; pixel++) begin : horizontal_add_pixel
+    for (genvar row = 0; row < 2; row++) begin : horizontal_add_row
+      for (genvar channel = 0; channel < 4; channel++) begin : horizontal_add_channel
+        localparam int LOW = 10 * channel;
+        localparam int WIDTH = (channel == 3) ? 16 : 10;
+
+        assign row_value_next[pixel][row][LOW +: WIDTH] = row_sum_2[pixel][row][LOW +: WIDTH] + row_carry_2[pixel][row][LOW +: WIDTH] + WIDTH'(row_round_2[pixel][row][channel]);
+      end
+    end
+  end
+
+  // E4 vertical multiply
+  logic        clk_4;
+  logic        layer_4;
+  logic [45:0] value_sum_4 [2];
+  logic [45:0] value_carry_4 [2];
+  logic [3:0]  value_round_4 [2];
+  logic [1:0]  present_4;
+  logic [7:0]  age_4 [2];
+
+  clock_gate u_gate_4 (
+    .clk        (clk),
+    .enable     (rst | valid[3]),
+    .test_enable(scan_en),
+    .gated_clk  (clk_4)
+  );
+
+  logic [45:0] value_sum_next [2];
+  logic [45:0] value_carry_next [2];
+  logic [3:0]  value_round_next [2];
+
+  always_ff @(posedge clk_4) begin
+    layer_4 <= layer_3;
+    value_sum_4 <= value_sum_next;
+    value_carry_4 <= value_carry_next;
+    value_round_4 <= value_round_next;
+    present_4 <= present_3;
+    age_4 <= age_3;
+  end
+
+  for (genvar pixel = 0; pixel < 2; pixel++) begin : vertical_pixel
+    for (genvar channel = 0; channel < 4; channel++) begin : vertical_channel
+      localparam int LOW = 10 * channel;
+      localparam int WIDTH = (channel == 3) ? 16 : 10;
+
+      lerp_product #(
+        .WIDTH(WIDTH)
+      ) u_product (
+        .enable     (vertical_enable[4 * pixel + channel]),
+        .weight     (fy_3[pixel]),
+        .from_value (row_value_3[pixel][0][LOW +: WIDTH]),
+        .to_value   (row_value_3[pixel][1][LOW +: WIDTH]),
+        .sum        (value_sum_next[pixel][LOW +: WIDTH]),
+        .carry      (value_carry_next[pixel][LOW +: WIDTH]),
+        .round_carry(value_round_next[pixel][channel])
+      );
+    end
+  end
+
+  // E5 vertical add and round
+  logic        clk_5;
+  logic        layer_5;
+  logic [45:0] value_5 [2];
+  logic [1:0]  present_5;
+  logic [7:0]  age_5 [2];
+
+  clock_gate u_gate_5 (
+    .clk        (clk),
+    .enable     (rst | valid[4]),
+    .test_enable(scan_en),
+    .gated_clk  (clk_5)
+  );
+
+  logic [45:0] value_next [2];
+
+  always_ff @(posedge clk_5) begin
+    layer_5 <= layer_4;
+    value_5 <= value_next;
+    present_5 <= present_4;
+    age_5 <= age_4;
+  end
+
+  for (genvar pixel = 0; pixel < 2; pixel++) begin : vertical_add_pixel
+    for (genvar channel = 0; channel < 4; channel++) begin : vertical_add_channel
+      localparam int LOW = 10 * channel;
+      localparam int WIDTH = (channel == 3) ? 16 : 10;
+
+      assign value_next[pixel][LOW +: WIDTH] = value_sum_4[pixel][LOW +: WIDTH] + value_carry_4[pixel][LOW +: WIDTH] + WIDTH'(value_round_4[pixel][channel]);
+    end
+
+    assign out_color[30 * pixel +: 30] = value_5[pixel][29:0];
+    assign out_depth[16 * pixel +: 16] = value_5[pixel][45:30];
+    assign out_age[8 * pixel +: 8] = age_5[pixel];
+  end
+
+  assign out_layer = layer_5;
+  assign out_present = present_5;
+
+endmodule
