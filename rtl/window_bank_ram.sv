@@ -1,0 +1,20 @@
+// Window bank, one 64 x 256 SRAM macro
+module window_bank_ram (
+  input  logic         clk,
+  input  logic         ce,
+  input  logic         we,
+  input  logic [5:0]   addr,
+  input  logic [255:0] wdata,
+  output logic [255:0] rdata
+);
+
+  fakeram7_64x256 u_ram (
+    .rd_out(rdata),
+    .addr_in(addr),
+    .we_in(we),
+    .wd_in(wdata),
+    .clk(clk),
+    .ce_in(ce)
+  );
+
+endmodule

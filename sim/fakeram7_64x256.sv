@@ -1,0 +1,22 @@
+// Behavioural model of the 64 x 256 SRAM macro for simulation
+module fakeram7_64x256 (
+  output logic [255:0] rd_out,
+  input  logic [5:0]   addr_in,
+  input  logic         we_in,
+  input  logic [255:0] wd_in,
+  input  logic         clk,
+  input  logic         ce_in
+);
+
+  logic [255:0] mem [64];
+
+  // A write replaces the word and returns no data. Read data holds until the
+  // next read.
+  always_ff @(posedge clk) begin
+    if (ce_in && we_in)
+      mem[addr_in] <= wd_in;
+    if (ce_in && !we_in)
+      rd_out <= mem[addr_in];
+  end
+
+endmodule
