@@ -391,7 +391,8 @@ An access is a four-phase handshake on ``reg_clk``:
    sees ``reg_ack`` at 0.
 
 ``reg_we``, ``reg_addr`` and ``reg_wdata`` must hold from step 1 until
-``reg_ack`` rises. ``reg_rdata`` holds from step 2 until ``reg_ack`` falls.
+``reg_ack`` rises. ``reg_rdata`` holds from step 2 until ``reg_ack`` falls,
+and is 0 for a write.
 An access takes about eight ``reg_clk`` cycles, because the request and its
 completion each cross between the clocks through a two-flop synchronizer.
 
@@ -476,9 +477,12 @@ Requests that meet
 - A read of ``DECOMP_TILES``, ``WARP_TILES`` or ``STATUS`` returns the value
   in the ``clk`` cycle at which the core performs the read. Whether a tile
   that ends near that cycle is counted is free, and the next read counts it.
-- A write to ``BLEND`` or ``DEPTH_RANGE`` in the cycle in which a tile's
-  first camera beat moves applies to that tile. The same holds for
-  ``AGE_LIMIT`` and ``FILL_COLOR`` and a tile's first pair.
+- The host cannot see the ``clk`` edge at which the core performs a write.
+  A write to ``BLEND`` or ``DEPTH_RANGE`` performed within a cycle of a
+  tile's first camera beat applies to that tile or the next, which is free.
+  The same holds for ``AGE_LIMIT`` and ``FILL_COLOR`` and a tile's first
+  pair. A write acknowledged before the tile's first beat is offered always
+  applies to that tile.
 - A write that clears ``CTRL.DECOMP_EN`` or ``CTRL.WARP_EN`` stops the pass
   after the tile in progress. A tile whose first beat moves in the same cycle
   as the write is finished.
@@ -496,26 +500,38 @@ a core reset.
 ``rst_n`` alone
 ~~~~~~~~~~~~~~~
 
-- Two ``clk`` edges after ``rst_n`` falls, every ``clk`` valid and ready
-  output is 0, and stays 0 until the reset has ended and its synchronizer
-  has released it. No beat moves on a core stream in that time. Beats that
-  had moved earlier and not yet left are lost, as are the tiles in progress.
+- By the third ``clk`` edge after ``rst_n`` falls (the second if it falls
+  before the first edge's setup time), every ``clk`` valid and ready output
+  is 0, and it stays 0 until the reset has ended and its synchronizer has
+  released it. No beat moves on a core stream in that time. Beats that had
+  moved earlier and not yet left are lost, as are the tiles in progress.
 - Every register returns to its reset value.
 - An access in progress is not replayed. The register port completes it
-  after both resets have ended: ``reg_ack`` rises, ``reg_rdata`` is the value
-  read if the core had already completed the read, and 0 otherwise. A write
-  may or may not have been performed before the reset, and is lost either
-  way, since the reset clears every register.
-- An access that starts while the core is in reset waits until the reset
-  has ended.
+  after both resets have ended: ``reg_ack`` rises, and ``reg_rdata`` is the
+  value read if the read's completion reached the register port before the
+  reset did, and 0 otherwise. A read completed within three ``reg_clk``
+  cycles before ``rst_n`` falls may return either. A write may or may not
+  have been performed before the reset, and is lost either way, since the
+  reset clears every register.
+- ``reg_ack`` is 0 from four ``reg_clk`` cycles after ``rst_n`` falls until
+  two ``reg_clk`` cycles after the core reset has ended. An access whose
+  ``reg_ack`` was already 1 sees it fall and rise again while ``reg_req``
+  stays 1.
+- An access whose ``reg_req`` rises three or more ``reg_clk`` cycles after
+  ``rst_n`` falls waits until the reset has ended and is then performed
+  once. One that starts earlier is either performed once after the reset or
+  finished unperformed as an access in progress.
 
 ``reg_rst_n`` alone
 ~~~~~~~~~~~~~~~~~~~
 
-- ``reg_ack`` is 0 two ``reg_clk`` edges after ``reg_rst_n`` falls, and
+- ``reg_ack`` is 0 by the third ``reg_clk`` edge after ``reg_rst_n`` falls
+  (the second if it falls before the first edge's setup time), and
   ``reg_req`` is ignored until the reset has ended.
 - An access in progress is performed at most once. Whether it is performed
-  is free.
+  is free. If ``reg_req`` is still 1 when the reset has ended, ``reg_ack``
+  rises for it once the core is out of reset, with ``reg_rdata`` either the
+  value read or 0, and the access is not sent again.
 - The core streams and registers are not affected.
 
 Both resets
