@@ -163,15 +163,25 @@ Camera tiles arrive one after another, 256 beats a tile in raster order
 carries one texel for every camera pixel, in the same order, and the layers
 stream returns one beat for every camera pixel, in the same order. A tile
 starts with the beat after the last beat of the previous tile, or with the
-first beat after reset. The block accepts a tile's first camera beat only
-while ``CTRL.DECOMP_EN`` is 1. A tile that has started is always finished.
+first beat after reset. Once a write that sets ``CTRL.DECOMP_EN`` has been
+acknowledged, tiles are accepted. Once a write that clears it has been
+acknowledged, no tile's first camera beat is accepted, and a tile whose
+first beat moved earlier is finished.
+
+A pixel's layers beat leaves only after its old background beat has moved,
+so a source must not wait for layers beats before sending background.
+``cam_ready`` and ``bg_ready`` may stay low while layers beats wait on
+``layer_ready``. The camera stream runs at most two tiles ahead of the
+layers stream.
 
 Tile configuration
 ~~~~~~~~~~~~~~~~~~
 
-``DEPTH_RANGE`` and ``BLEND`` are sampled when a tile's first camera beat
-moves, and that tile uses the sampled values throughout. A write therefore
-applies from the next tile to start.
+``DEPTH_RANGE`` and ``BLEND`` are sampled at the ``clk`` edge at which a
+tile's first camera beat moves, and that tile uses the sampled values
+throughout. At the ports, a write whose ``reg_ack`` rose before that beat
+moved applies to the tile, a write whose ``reg_req`` rises after it applies
+from the next tile, and either is allowed in between.
 
 Histogram
 ~~~~~~~~~
@@ -233,7 +243,8 @@ Throughput
 ~~~~~~~~~~
 
 With every valid held at 1 and ``layer_ready`` at 1, a layers tile leaves
-every 256 cycles.
+every 256 cycles after the first tile. A tile's first layers beat leaves at
+most 20 cycles after its last camera beat has moved.
 
 Warp
 ----
@@ -477,12 +488,10 @@ Requests that meet
 - A read of ``DECOMP_TILES``, ``WARP_TILES`` or ``STATUS`` returns the value
   in the ``clk`` cycle at which the core performs the read. Whether a tile
   that ends near that cycle is counted is free, and the next read counts it.
-- The host cannot see the ``clk`` edge at which the core performs a write.
-  A write to ``BLEND`` or ``DEPTH_RANGE`` performed within a cycle of a
-  tile's first camera beat applies to that tile or the next, which is free.
-  The same holds for ``AGE_LIMIT`` and ``FILL_COLOR`` and a tile's first
-  pair. A write acknowledged before the tile's first beat is offered always
-  applies to that tile.
+- A write to ``BLEND`` or ``DEPTH_RANGE`` near a tile's first camera beat
+  applies as given under Tile configuration. The same holds for
+  ``AGE_LIMIT`` and ``FILL_COLOR`` and a tile's first pair: a write whose
+  ``reg_ack`` rose before the first pair issued applies to the tile.
 - A write that clears ``CTRL.DECOMP_EN`` or ``CTRL.WARP_EN`` stops the pass
   after the tile in progress. A tile whose first beat moves in the same cycle
   as the write is finished.
