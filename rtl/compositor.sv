@@ -1,6 +1,7 @@
 // The compositor picks each pixel of a filtered pair from the foreground and background
 // layers. Foreground wins where it is present and not behind the background, otherwise
 // the background shows, or the fill colour where the background is older than the limit.
+// The age comparison arrives already made, as the stale flag from the background lane.
 module compositor (
   input  logic        clk,
   input  logic        rst,
@@ -9,10 +10,9 @@ module compositor (
   input  logic [1:0]  fg_present,
   input  logic [59:0] fg_color,
   input  logic [31:0] fg_depth,
-  input  logic [15:0] bg_age,
+  input  logic [1:0]  bg_stale,
   input  logic [59:0] bg_color,
   input  logic [31:0] bg_depth,
-  input  logic [7:0]  age_limit,
   input  logic [29:0] fill_color,
   output logic        comp_valid,
   output logic [59:0] comp_pair
@@ -23,11 +23,9 @@ module compositor (
 
   for (genvar pixel = 0; pixel < 2; pixel++) begin : choose
     logic front;
-    logic stale;
 
     assign front = fg_present[pixel] & (fg_depth[16 * pixel +: 16] <= bg_depth[16 * pixel +: 16]);
-    assign stale = bg_age[8 * pixel +: 8] > age_limit;
-    assign pair_next[30 * pixel +: 30] = front ? fg_color[30 * pixel +: 30] : (stale ? fill_color : bg_color[30 * pixel +: 30]);
+    assign pair_next[30 * pixel +: 30] = front ? fg_color[30 * pixel +: 30] : (bg_stale[pixel] ? fill_color : bg_color[30 * pixel +: 30]);
   end
 
   // result register

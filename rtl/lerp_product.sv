@@ -16,16 +16,16 @@ module lerp_product #(
 
   localparam int PRODUCT = WIDTH + 6;
 
-  // isolated selects
-  logic [5:0] select_to;
-  logic [5:0] select_from;
+  // isolated selects, kept so that synthesis leaves the valid AND at the weight
+  (* keep *) logic [5:0] select_to;
+  (* keep *) logic [5:0] select_from;
 
   assign select_to = weight & {6{enable}};
   assign select_from = ~weight & {6{enable}};
 
   // partial products
-  logic [PRODUCT-1:0] row [7];
-  logic [PRODUCT-1:0] rounding;
+  logic [6:0][PRODUCT-1:0] row;
+  logic [PRODUCT-1:0]      rounding;
 
   for (genvar k = 0; k < 6; k++) begin : weight_bit
     logic [WIDTH-1:0] picked;

@@ -2,7 +2,8 @@
 // four banks return. The bank words are placed by the window origin's parity, each pixel's
 // four texels are picked by its offsets, and texels without their present bit take the
 // nearest texel's value. The bilinear filter then runs as a multiply stage and an add
-// stage in each direction, with the nearest texel's present bit and age alongside.
+// stage in each direction. The nearest texel's present bit and whether its age is over
+// the limit travel alongside.
 module sampler_lane (
   input  logic          clk,
   input  logic          rst,
@@ -11,11 +12,12 @@ module sampler_lane (
   input  logic          read_layer,
   input  logic [33:0]   side,
   input  logic [1023:0] rdata,
+  input  logic [7:0]    age_limit,
   output logic          rdata_layer,
   output logic          out_valid,
   output logic          out_layer,
   output logic [1:0]    out_present,
-  output logic [15:0]   out_age,
+  output logic [1:0]    out_stale,
   output logic [59:0]   out_color,
   output logic [31:0]   out_depth
 );
@@ -23,8 +25,8 @@ module sampler_lane (
   // stage valids and isolation copies
   logic        clk_control;
   logic [5:0]  valid;
-  (* keep *) logic [15:0] horizontal_enable;
-  (* keep *) logic [7:0]  vertical_enable;
+  logic [15:0] horizontal_enable;
+  logic [7:0]  vertical_enable;
 
   clock_gate u_gate_control (
     .clk        (clk),
@@ -36,12 +38,32 @@ module sampler_lane (
   always_ff @(posedge clk_control) begin
     if (rst) begin
       valid <= '0;
-      horizontal_enable <= '0;
-      vertical_enable <= '0;
     end else begin
       valid <= {valid[4:0], read};
-      horizontal_enable <= {16{valid[0]}};
-      vertical_enable <= {8{valid[2]}};
+    end
+  end
+
+  // One valid copy per multiplier sits beside its operands. Each copy is its own
+  // kept flop so that synthesis does not merge them back into one wide fanout.
+  for (genvar i = 0; i < 16; i++) begin : horizontal_copy
+    (* keep *)
+    always_ff @(posedge clk_control) begin
+      if (rst) begin
+        horizontal_enable[i] <= 1'b0;
+      end else begin
+        horizontal_enable[i] <= valid[0];
+      end
+    end
+  end
+
+  for (genvar i = 0; i < 8; i++) begin : vertical_copy
+    (* keep *)
+    always_ff @(posedge clk_control) begin
+      if (rst) begin
+        vertical_enable[i] <= 1'b0;
+      end else begin
+        vertical_enable[i] <= valid[2];
+      end
     end
   end
 
@@ -67,25 +89,42 @@ module sampler_lane (
   assign rdata_layer = layer_0;
 
   // bank texels by physical row and column
-  logic [63:0] bank_texel [4][4];
+  logic [3:0][3:0][46:0] bank_sample;
+  logic [3:0][3:0][7:0]  bank_age;
 
   for (genvar row = 0; row < 4; row++) begin : texel_row
     for (genvar column = 0; column < 4; column++) begin : texel_column
       localparam int BANK = 2 * (row / 2) + column / 2;
-      localparam int TEXEL = 2 * (row % 2) + column % 2;
+      localparam int LOW = 256 * BANK + 64 * (2 * (row % 2) + column % 2);
 
-      assign bank_texel[row][column] = rdata[256 * BANK + 64 * TEXEL +: 64];
+      assign bank_sample[row][column] = {rdata[LOW + 54], rdata[LOW +: 46]};
+      assign bank_age[row][column] = rdata[LOW + 46 +: 8];
     end
   end
 
+  // one-hot picks
+  function automatic logic [46:0] pick_sample(input logic [3:0] select, input logic [3:0][46:0] choice);
+    pick_sample = '0;
+    for (int i = 0; i < 4; i++) begin
+      pick_sample |= choice[i] & {47{select[i]}};
+    end
+  endfunction
+
+  function automatic logic [7:0] pick_age(input logic [3:0] select, input logic [3:0][7:0] choice);
+    pick_age = '0;
+    for (int i = 0; i < 4; i++) begin
+      pick_age |= choice[i] & {8{select[i]}};
+    end
+  endfunction
+
   // E1 select, nearest texel and substitution
-  logic        clk_1;
-  logic        layer_1;
-  logic [45:0] corner_1 [2][4];
-  logic [1:0]  present_1;
-  logic [7:0]  age_1 [2];
-  logic [5:0]  fx_1 [2];
-  logic [5:0]  fy_1 [2];
+  logic                  clk_1;
+  logic                  layer_1;
+  logic [1:0][3:0][45:0] corner_1;
+  logic [1:0]            present_1;
+  logic [1:0][7:0]       age_1;
+  logic [1:0][5:0]       fx_1;
+  logic [1:0][5:0]       fy_1;
 
   clock_gate u_gate_1 (
     .clk        (clk),
@@ -94,11 +133,11 @@ module sampler_lane (
     .gated_clk  (clk_1)
   );
 
-  logic [45:0] corner_next [2][4];
-  logic [1:0]  present_next;
-  logic [7:0]  age_next [2];
-  logic [5:0]  fx_next [2];
-  logic [5:0]  fy_next [2];
+  logic [1:0][3:0][45:0] corner_next;
+  logic [1:0]            present_next;
+  logic [1:0][7:0]       age_next;
+  logic [1:0][5:0]       fx_next;
+  logic [1:0][5:0]       fy_next;
 
   always_ff @(posedge clk_1) begin
     layer_1 <= layer_0;
@@ -162,54 +201,30 @@ module sampler_lane (
     end
 
     // column select in every physical row
-    logic [46:0] left_sample [4];
-    logic [46:0] right_sample [4];
+    logic [3:0][46:0] left_sample;
+    logic [3:0][46:0] right_sample;
+    logic [3:0][7:0]  nearest_column_age;
 
-    always_comb begin
-      for (int row = 0; row < 4; row++) begin
-        left_sample[row] = '0;
-        right_sample[row] = '0;
-        for (int column = 0; column < 4; column++) begin
-          left_sample[row] |= {bank_texel[row][column][54], bank_texel[row][column][45:0]} & {47{left_select[column]}};
-          right_sample[row] |= {bank_texel[row][column][54], bank_texel[row][column][45:0]} & {47{right_select[column]}};
-        end
-      end
+    for (genvar row = 0; row < 4; row++) begin : column_select
+      assign left_sample[row] = pick_sample(left_select, bank_sample[row]);
+      assign right_sample[row] = pick_sample(right_select, bank_sample[row]);
+      assign nearest_column_age[row] = pick_age(nearest_column_select, bank_age[row]);
     end
 
     // row select into T00, T10, T01, T11
-    logic [46:0] corner [4];
+    logic [3:0][46:0] corner;
 
-    always_comb begin
-      for (int i = 0; i < 4; i++) begin
-        corner[i] = '0;
-      end
-      for (int row = 0; row < 4; row++) begin
-        corner[0] |= left_sample[row] & {47{top_select[row]}};
-        corner[1] |= right_sample[row] & {47{top_select[row]}};
-        corner[2] |= left_sample[row] & {47{bottom_select[row]}};
-        corner[3] |= right_sample[row] & {47{bottom_select[row]}};
-      end
-    end
+    assign corner[0] = pick_sample(top_select, left_sample);
+    assign corner[1] = pick_sample(top_select, right_sample);
+    assign corner[2] = pick_sample(bottom_select, left_sample);
+    assign corner[3] = pick_sample(bottom_select, right_sample);
 
     // nearest texel
     logic [46:0] nearest;
     logic [7:0]  nearest_age;
 
-    always_comb begin
-      nearest = '0;
-      for (int i = 0; i < 4; i++) begin
-        nearest |= corner[i] & {47{nearest_corner_select[i]}};
-      end
-    end
-
-    always_comb begin
-      nearest_age = '0;
-      for (int row = 0; row < 4; row++) begin
-        for (int column = 0; column < 4; column++) begin
-          nearest_age |= bank_texel[row][column][53:46] & {8{nearest_row_select[row] & nearest_column_select[column]}};
-        end
-      end
-    end
+    assign nearest = pick_sample(nearest_corner_select, corner);
+    assign nearest_age = pick_age(nearest_row_select, nearest_column_age);
 
     // absent texels take the nearest texel
     for (genvar i = 0; i < 4; i++) begin : substitute
@@ -223,14 +238,14 @@ module sampler_lane (
   end
 
   // E2 horizontal multiply
-  logic        clk_2;
-  logic        layer_2;
-  logic [45:0] row_sum_2 [2][2];
-  logic [45:0] row_carry_2 [2][2];
-  logic [3:0]  row_round_2 [2][2];
-  logic [1:0]  present_2;
-  logic [7:0]  age_2 [2];
-  logic [5:0]  fy_2 [2];
+  logic                  clk_2;
+  logic                  layer_2;
+  logic [1:0][1:0][45:0] row_sum_2;
+  logic [1:0][1:0][45:0] row_carry_2;
+  logic [1:0][1:0][3:0]  row_round_2;
+  logic [1:0]            present_2;
+  logic [1:0]            stale_2;
+  logic [1:0][5:0]       fy_2;
 
   clock_gate u_gate_2 (
     .clk        (clk),
@@ -239,9 +254,16 @@ module sampler_lane (
     .gated_clk  (clk_2)
   );
 
-  logic [45:0] row_sum_next [2][2];
-  logic [45:0] row_carry_next [2][2];
-  logic [3:0]  row_round_next [2][2];
+  logic [1:0][1:0][45:0] row_sum_next;
+  logic [1:0][1:0][45:0] row_carry_next;
+  logic [1:0][1:0][3:0]  row_round_next;
+  logic [1:0]            stale_next;
+
+  // The age limit holds while a tile is in the lanes, so the age is compared here
+  // and only the result travels on.
+  for (genvar pixel = 0; pixel < 2; pixel++) begin : age_compare
+    assign stale_next[pixel] = age_1[pixel] > age_limit;
+  end
 
   always_ff @(posedge clk_2) begin
     layer_2 <= layer_1;
@@ -249,7 +271,7 @@ module sampler_lane (
     row_carry_2 <= row_carry_next;
     row_round_2 <= row_round_next;
     present_2 <= present_1;
-    age_2 <= age_1;
+    stale_2 <= stale_next;
     fy_2 <= fy_1;
   end
 
@@ -275,12 +297,12 @@ module sampler_lane (
   end
 
   // E3 horizontal add and round
-  logic        clk_3;
-  logic        layer_3;
-  logic [45:0] row_value_3 [2][2];
-  logic [1:0]  present_3;
-  logic [7:0]  age_3 [2];
-  logic [5:0]  fy_3 [2];
+  logic                  clk_3;
+  logic                  layer_3;
+  logic [1:0][1:0][45:0] row_value_3;
+  logic [1:0]            present_3;
+  logic [1:0]            stale_3;
+  logic [1:0][5:0]       fy_3;
 
   clock_gate u_gate_3 (
     .clk        (clk),
@@ -289,13 +311,13 @@ module sampler_lane (
     .gated_clk  (clk_3)
   );
 
-  logic [45:0] row_value_next [2][2];
+  logic [1:0][1:0][45:0] row_value_next;
 
   always_ff @(posedge clk_3) begin
     layer_3 <= layer_2;
     row_value_3 <= row_value_next;
     present_3 <= present_2;
-    age_3 <= age_2;
+    stale_3 <= stale_2;
     fy_3 <= fy_2;
   end
 
@@ -311,13 +333,13 @@ module sampler_lane (
   end
 
   // E4 vertical multiply
-  logic        clk_4;
-  logic        layer_4;
-  logic [45:0] value_sum_4 [2];
-  logic [45:0] value_carry_4 [2];
-  logic [3:0]  value_round_4 [2];
-  logic [1:0]  present_4;
-  logic [7:0]  age_4 [2];
+  logic             clk_4;
+  logic             layer_4;
+  logic [1:0][45:0] value_sum_4;
+  logic [1:0][45:0] value_carry_4;
+  logic [1:0][3:0]  value_round_4;
+  logic [1:0]       present_4;
+  logic [1:0]       stale_4;
 
   clock_gate u_gate_4 (
     .clk        (clk),
@@ -326,9 +348,9 @@ module sampler_lane (
     .gated_clk  (clk_4)
   );
 
-  logic [45:0] value_sum_next [2];
-  logic [45:0] value_carry_next [2];
-  logic [3:0]  value_round_next [2];
+  logic [1:0][45:0] value_sum_next;
+  logic [1:0][45:0] value_carry_next;
+  logic [1:0][3:0]  value_round_next;
 
   always_ff @(posedge clk_4) begin
     layer_4 <= layer_3;
@@ -336,7 +358,7 @@ module sampler_lane (
     value_carry_4 <= value_carry_next;
     value_round_4 <= value_round_next;
     present_4 <= present_3;
-    age_4 <= age_3;
+    stale_4 <= stale_3;
   end
 
   for (genvar pixel = 0; pixel < 2; pixel++) begin : vertical_pixel
@@ -359,11 +381,11 @@ module sampler_lane (
   end
 
   // E5 vertical add and round
-  logic        clk_5;
-  logic        layer_5;
-  logic [45:0] value_5 [2];
-  logic [1:0]  present_5;
-  logic [7:0]  age_5 [2];
+  logic             clk_5;
+  logic             layer_5;
+  logic [1:0][45:0] value_5;
+  logic [1:0]       present_5;
+  logic [1:0]       stale_5;
 
   clock_gate u_gate_5 (
     .clk        (clk),
@@ -372,13 +394,13 @@ module sampler_lane (
     .gated_clk  (clk_5)
   );
 
-  logic [45:0] value_next [2];
+  logic [1:0][45:0] value_next;
 
   always_ff @(posedge clk_5) begin
     layer_5 <= layer_4;
     value_5 <= value_next;
     present_5 <= present_4;
-    age_5 <= age_4;
+    stale_5 <= stale_4;
   end
 
   for (genvar pixel = 0; pixel < 2; pixel++) begin : vertical_add_pixel
@@ -391,10 +413,10 @@ module sampler_lane (
 
     assign out_color[30 * pixel +: 30] = value_5[pixel][29:0];
     assign out_depth[16 * pixel +: 16] = value_5[pixel][45:30];
-    assign out_age[8 * pixel +: 8] = age_5[pixel];
   end
 
   assign out_layer = layer_5;
   assign out_present = present_5;
+  assign out_stale = stale_5;
 
 endmodule

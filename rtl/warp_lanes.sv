@@ -23,7 +23,7 @@ module warp_lanes #(
   logic [1:0]  fg_present;
   logic [59:0] fg_color;
   logic [31:0] fg_depth;
-  logic [15:0] bg_age;
+  logic [1:0]  bg_stale;
   logic [59:0] bg_color;
   logic [31:0] bg_depth;
   logic        pair_valid;
@@ -40,11 +40,12 @@ module warp_lanes #(
       .read_layer (1'b0),
       .side       (fg_side),
       .rdata      (fg_rdata),
+      .age_limit  (age_limit),
       .rdata_layer(),
       .out_valid  (fg_valid),
       .out_layer  (),
       .out_present(fg_present),
-      .out_age    (),
+      .out_stale  (),
       .out_color  (fg_color),
       .out_depth  (fg_depth)
     );
@@ -60,11 +61,12 @@ module warp_lanes #(
       .read_layer (1'b1),
       .side       (bg_side),
       .rdata      (bg_rdata),
+      .age_limit  (age_limit),
       .rdata_layer(),
       .out_valid  (bg_valid),
       .out_layer  (),
       .out_present(),
-      .out_age    (bg_age),
+      .out_stale  (bg_stale),
       .out_color  (bg_color),
       .out_depth  (bg_depth)
     );
@@ -94,11 +96,12 @@ module warp_lanes #(
       .read_layer (bg_read),
       .side       (lane_side),
       .rdata      (lane_rdata),
+      .age_limit  (age_limit),
       .rdata_layer(rdata_layer),
       .out_valid  (lane_valid),
       .out_layer  (lane_layer),
       .out_present(lane_present),
-      .out_age    (bg_age),
+      .out_stale  (bg_stale),
       .out_color  (bg_color),
       .out_depth  (bg_depth)
     );
@@ -131,10 +134,9 @@ module warp_lanes #(
     .fg_present(fg_present),
     .fg_color  (fg_color),
     .fg_depth  (fg_depth),
-    .bg_age    (bg_age),
+    .bg_stale  (bg_stale),
     .bg_color  (bg_color),
     .bg_depth  (bg_depth),
-    .age_limit (age_limit),
     .fill_color(fill_color),
     .comp_valid(comp_valid),
     .comp_pair (comp_pair)
