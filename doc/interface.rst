@@ -350,7 +350,8 @@ and depth (16 bits) is::
     bottom = (T01 * (64 - fx) + T11 * fx + 32) >> 6
     value  = (top * (64 - fy) + bottom * fy + 32) >> 6
 
-Both layers use the same rule.
+Both layers use the same rule: a background texel whose present bit is 0
+is replaced by N like a foreground one.
 
 Composite
 ~~~~~~~~~
@@ -361,9 +362,15 @@ For each pixel, with F the foreground layer's result and B the background's:
 2. Otherwise, if B.age > ``AGE_LIMIT``, the pixel is ``FILL_COLOR``.
 3. Otherwise the pixel is B's RGB.
 
+The composite uses the foreground's present flag and depth and the
+background's age, depth and RGB. The background pixel is shown whatever its
+present flag, and the foreground's age is not used.
+
 ``pix_data`` carries the pair's left pixel in bits 29:0 and the right one in
-59:30. ``AGE_LIMIT`` and ``FILL_COLOR`` are sampled when a tile's first pair
-issues, so a write applies from the next tile.
+59:30. Every pair of a tile uses the ``AGE_LIMIT`` and ``FILL_COLOR``
+sampled when the tile's first pair issues, including pairs still in the
+pipeline when the registers are written, so a write applies from the next
+tile.
 
 Handoff and throughput
 ~~~~~~~~~~~~~~~~~~~~~~
