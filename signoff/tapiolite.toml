@@ -25,3 +25,9 @@ model = ["sim/fakeram7_64x256.sv"]
 
 [power]
 workload = "test=workload"
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement; scan_en and scan_mode are 0 in the functional mode"
