@@ -302,9 +302,12 @@ background window in beats 128 to 255. Within a layer, beat n carries quads
 and m = n mod 8. Quad (qx, qy) is stored in bank {qy[0], qx[0]} at address
 {qy[3:1], qx[3:1]}.
 
-The block accepts a fill's first beat only while ``CTRL.WARP_EN`` is 1, and
-only after the last bank read of the previous tile. A fill that has started
-is always finished.
+The block writes a fill's first beat into the banks only after the last
+bank read of the previous tile. A fill's first beat moves only if
+``CTRL.WARP_EN`` was 1 two cycles earlier: once a write that sets it has
+been acknowledged, fills are accepted, and once a write that clears it has
+been acknowledged, no fill's first beat moves. A fill that has started is
+always finished, and so is its tile.
 
 Coordinates
 ~~~~~~~~~~~
@@ -377,20 +380,41 @@ Handoff and throughput
 
 The eight banks are single-port, and fill and warp share them with no spare
 cycle. For each tile the banks see 256 fill writes and then 128 read cycles
-(one per pair, both layers at once). The first read of a tile follows the
-last fill write of the tile with no idle bank cycle, and the first fill
-write of the next tile follows the last read with no idle bank cycle, when
-the beats are there to write. ``fill_ready`` therefore rises before the last
-read of the previous tile, and no bank is read before its last write. With
-every valid and ``pix_ready`` held at 1, an output tile leaves every 384
-cycles.
+(one per pair, both layers at once), cycle by cycle as follows.
+
+1. Let A be the ``clk`` edge at which a tile's last fill beat moves. The
+   beat is written at A+2, the tile's first pair issues at A+2, and the
+   banks sample the tile's first window read at A+3. This holds when the
+   tile's mesh record finished loading at least seven cycles before A.
+2. Reads then follow one a cycle while output slots are free (see
+   Latency), so with ``pix_ready`` at 1 the last read is at A+130.
+3. Let L be the edge at which the banks sample the tile's last read.
+   ``fill_ready`` for the next fill rises once that read is next to issue,
+   so the next fill's first beat can move at L-1 and is written at L+1.
+   If back-pressure delays the last read, a first beat that has already
+   moved waits in the fill input register with ``fill_ready`` at 0, and is
+   written the edge after the actual last read.
+
+No bank is therefore read before its last write, and no bank cycle is idle
+when the beats are there to write. With every valid and ``pix_ready`` held
+at 1, an output tile leaves every 384 cycles.
 
 Latency
 ~~~~~~~
 
-A pair reaches ``pix_data`` at most 9 cycles after its window read,
-whatever ``pix_ready`` did before. The window read is the ``clk`` edge at
-which the banks sample the pair's address.
+A pair reaches ``pix_data`` at most 9 cycles after its window read when
+``pix_ready`` is 1 from the window read until the pair reaches
+``pix_data``, whatever ``pix_ready`` did before. The window read is the
+``clk`` edge at which the banks sample the pair's address. With
+``pix_ready`` held at 1 a pair is at the port 7 cycles after its window
+read, so the first pair of a tile is on ``pix_data`` after edge A+10.
+
+A pair issues only against a slot reserved in the output queue. The queue
+has 10 slots (the output register and nine entries), which is the credit
+loop: issue to read 1 cycle, read to port 7, port to transfer 1, and the
+registered transfer back to the next issue 1. Fewer slots would cap the
+rate below one pair a cycle, and more would let the queue settle after a
+long stall with pairs waiting ahead of every read, past the 9-cycle bound.
 
 Register port
 -------------
