@@ -1,0 +1,44 @@
+# Power grid: M1/M2 rails, M5/M6 straps over cells and macros, M8/M9 mesh as supply pins
+source flow/setup.tcl
+open_stage floorplan
+
+# Supplies
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Core grid
+define_pdn_grid -name core -voltage_domains CORE -pins {M8 M9}
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 8.4 -pitch 20.0 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 8.4 -pitch 20.0 -offset 4.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# M6 runs east-west like M8, so the mesh is reached from the M5 straps. The
+# kit's default via arrays stand closer than the deck's V6, V7 and V8
+# spacing, so the cuts are spread to 0.114 um.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.114 0.114}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# Macros
+# The SRAM supply pins are M4 bars across each macro. The core straps stop
+# at the macro halos, so each macro carries its own M5 and M6 straps up to
+# the mesh; the M5 offset keeps every strap clear of the pin bars' ends.
+define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macro_masters \
+  -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.0
+add_pdn_stripe -grid macros -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
+add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch {0.114 0.114}
+
+pdngen
+check_power_grid -net VDD
+check_power_grid -net VSS
+write_db $build_dir/pdn.odb

@@ -1,0 +1,30 @@
+# Electrical repair, legalisation and setup repair after global placement
+source flow/setup.tcl
+open_stage place_global
+
+# Electrical repair
+estimate_parasitics -placement
+buffer_ports -inputs -outputs
+repair_design
+
+# Legalisation
+detailed_placement
+optimize_mirroring
+check_placement
+
+# Setup repair
+# Cells start in RVT; repair may swap to LVT and SLVT.
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100
+detailed_placement
+check_placement
+global_connect
+write_db $build_dir/place.odb
+write_def $build_dir/place.def
+
+estimate_parasitics -placement
+report_stage place
+
+# Congestion estimate
+set_routing
+global_route -allow_congestion -verbose -congestion_report_file $build_dir/reports/place.congestion.rpt

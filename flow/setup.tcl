@@ -1,0 +1,101 @@
+# Session setup shared by the OpenROAD stages
+source flow/config.tcl
+set_thread_count $thread_count
+
+# Corners
+define_corners ss ff
+foreach lib [concat [cell_libs SS $timing_flavours] $macro_libs] {
+  read_liberty -corner ss $lib
+}
+foreach lib [concat [cell_libs FF $timing_flavours] $macro_libs] {
+  read_liberty -corner ff $lib
+}
+
+# Open a stage's database with its constraints and wire parasitics
+proc open_stage {name} {
+  global build_dir platform_dir dont_use_cells
+  read_db $build_dir/$name.odb
+  read_sdc constraints/func.sdc
+  set_parasitics
+  set_dont_use $dont_use_cells
+}
+
+# Layer parasitics for estimates
+proc set_parasitics {} {
+  global platform_dir
+  source $platform_dir/setRC.tcl
+
+  # M8 and M9 carry no resistance in the kit; the extraction rules' values let
+  # the grid be analysed.
+  set_layer_rc -layer M8 -resistance 8.4e-3
+  set_layer_rc -layer M9 -resistance 8.9e-3
+}
+
+# Routing layers and the global router's capacity
+proc set_routing {} {
+  global min_routing_layer max_routing_layer min_clock_layer
+  set_routing_layers -signal $min_routing_layer-$max_routing_layer
+  set_routing_layers -clock $min_clock_layer-$max_routing_layer
+  set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
+}
+
+# Timing, area and threshold-flavour figures of a stage, into reports/NAME.*
+proc report_stage {name} {
+  global build_dir
+  set report $build_dir/reports/$name
+  file mkdir $build_dir/reports
+
+  report_checks -path_delay max -scenes ss -group_path_count 30 -sort_by_slack -format full_clock_expanded \
+    -fields {fanout capacitance slew} -digits 1 > $report.setup.rpt
+  report_checks -path_delay min -scenes ff -group_path_count 10 -sort_by_slack -format full_clock_expanded \
+    -fields {fanout capacitance slew} -digits 1 > $report.hold.rpt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $report.electrical.rpt
+  with_output_to_variable problems { check_setup -verbose }
+  set file [open $report.check_setup.rpt w]
+  puts -nonewline $file $problems
+  close $file
+
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
+  set used 0.0
+  set cell_area 0.0
+  set cells 0
+  set buffers 0
+  set macros 0
+  set flavours {R 0 L 0 SL 0}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set used [expr {$used + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    if {[$master isBlock]} {
+      incr macros
+      continue
+    }
+    set cell_area [expr {$cell_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    if {[$master getType] ne "CORE"} continue
+    incr cells
+    if {[string match BUF* [$master getName]]} {
+      incr buffers
+    }
+    if {[regexp {_ASAP7_75t_(R|L|SL)$} [$master getName] -> flavour]} {
+      dict incr flavours $flavour
+    }
+  }
+
+  set file [open $report.metrics w]
+  puts $file [format "setup_wns_ss_ps %.1f" [sta::worst_slack -corner ss -max]]
+  puts $file [format "setup_tns_ss_ps %.1f" [sta::total_negative_slack -corner ss -max]]
+  puts $file [format "hold_wns_ff_ps %.1f" [sta::worst_slack -corner ff -min]]
+  puts $file [format "hold_tns_ff_ps %.1f" [sta::total_negative_slack -corner ff -min]]
+  puts $file [format "utilization_pct %.1f" [expr {100 * $used / $core_area}]]
+  puts $file [format "core_area_um2 %.1f" $core_area]
+  puts $file [format "cell_area_um2 %.1f" $cell_area]
+  puts $file "cells $cells"
+  puts $file "buffers $buffers"
+  puts $file "macros $macros"
+  dict for {flavour count} $flavours {
+    puts $file [format "cells_%s_pct %.1f" $flavour [expr {$cells ? 100.0 * $count / $cells : 0}]]
+  }
+  close $file
+  puts [exec cat $report.metrics]
+}

@@ -1,0 +1,268 @@
+# Holds a placed database and the flow settings to the floorplan and scan plan
+source flow/config.tcl
+read_db $::env(DB)
+set block [ord::get_db_block]
+if {[info exists ::env(CASE)] && $::env(CASE) ne ""} {
+  source $::env(CASE)
+}
+set failures 0
+
+proc verdict {check problems} {
+  global failures
+  if {[llength $problems]} {
+    incr failures
+    puts "FAIL $check: [llength $problems]"
+    foreach problem [lrange $problems 0 19] {
+      puts "  $problem"
+    }
+  } else {
+    puts "PASS $check"
+  }
+}
+
+proc um {dbu} {
+  return [ord::dbu_to_microns $dbu]
+}
+
+set core [$block getCoreArea]
+set die [$block getDieArea]
+
+# Macros by instance name
+set macros {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  if {[regexp {u_(fg|bg)_bank_([0-3])\.u_ram$} [$inst getName] -> layer index]} {
+    dict set macros $layer$index $inst
+  } elseif {[regexp {u_tile_buffer_([01])\.u_ram$} [$inst getName] -> index]} {
+    dict set macros tb$index $inst
+  }
+}
+
+# Macro orientations and columns
+# Banks stand in four columns of two, flush with the south core edge, each
+# column's pin edge facing its lane channel; tile buffers flush with the
+# north core edge, pin edges facing each other about 10 um apart.
+set problems {}
+set plan {
+  fg0 {0 upper MY} fg2 {0 lower MY} fg1 {1 upper R0} fg3 {1 lower R0}
+  bg0 {2 upper MY} bg2 {2 lower MY} bg1 {3 upper R0} bg3 {3 lower R0}
+  tb0 {- north MY} tb1 {- north R0}
+}
+dict for {name place} $plan {
+  if {![dict exists $macros $name]} {
+    lappend problems "$name not found"
+    continue
+  }
+  lassign $place column row orientation
+  set inst [dict get $macros $name]
+  if {[$inst getOrient] ne $orientation} {
+    lappend problems "$name is [$inst getOrient], planned $orientation"
+  }
+}
+if {![llength $problems]} {
+  set column_x {}
+  foreach upper {fg0 fg1 bg0 bg1} lower {fg2 fg3 bg2 bg3} {
+    set top [[dict get $macros $upper] getBBox]
+    set bottom [[dict get $macros $lower] getBBox]
+    if {[$top xMin] != [$bottom xMin] || [$bottom yMin] != [$core yMin] || [$top yMin] != [$bottom yMax]} {
+      lappend problems "$upper over $lower is not a column flush with the south core edge"
+    }
+    lappend column_x [$top xMin]
+  }
+  if {$column_x ne [lsort -integer $column_x]} {
+    lappend problems "columns are not in the order FG0, FG1, BG0, BG1 from west to east"
+  }
+  if {[lindex $column_x 0] != [$core xMin]} {
+    lappend problems "the FG0 column is not flush with the west core edge"
+  }
+  if {[[[dict get $macros bg1] getBBox] xMax] != [$core xMax]} {
+    lappend problems "the BG1 column is not flush with the east core edge"
+  }
+  set west [[dict get $macros tb0] getBBox]
+  set east [[dict get $macros tb1] getBBox]
+  set gap [um [expr {[$east xMin] - [$west xMax]}]]
+  if {$gap < 8 || $gap > 12} {
+    lappend problems "tile buffer pin edges are $gap um apart"
+  }
+  if {[$west yMax] != [$core yMax] || [$east yMax] != [$core yMax]} {
+    lappend problems "tile buffers are not flush with the north core edge"
+  }
+}
+verdict "macro orientations and columns" $problems
+
+# Macro keep-outs
+# No row reaches into a macro's keep-out; once placement is legal (not after
+# global placement alone), no cell does either.
+set problems {}
+set halo [ord::microns_to_dbu $macro_halo]
+set keepouts {}
+dict for {name macro} $macros {
+  set box [$macro getBBox]
+  lappend keepouts $name [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+    [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
+}
+set objects [$block getRows]
+if {![string match *place_global* $::env(DB)]} {
+  set objects [concat $objects [$block getInsts]]
+}
+foreach object $objects {
+  if {[string match *dbInst* $object] && [[$object getMaster] isBlock]} continue
+  set box [$object getBBox]
+  set x0 [$box xMin]
+  set y0 [$box yMin]
+  set x1 [$box xMax]
+  set y1 [$box yMax]
+  foreach {name left bottom right top} $keepouts {
+    if {$x0 < $right && $left < $x1 && $y0 < $top && $bottom < $y1} {
+      lappend problems "[$object getName] inside the keep-out of $name"
+    }
+  }
+}
+verdict "macro keep-outs of $macro_halo um" $problems
+
+# Utilization
+# The outline stays provisional until RTL freeze, when it is set for 56%; until
+# then the design is held to the 65% that leaves placement and routing room.
+set used 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
+}
+set utilization [expr {100.0 * $used / ([$core dx] * double([$core dy]))}]
+puts [format "utilization %.1f%%" $utilization]
+set problems {}
+if {$utilization > 65} {
+  lappend problems [format "%.1f%%" $utilization]
+}
+verdict "utilization at most 65%" $problems
+
+# Pin sides per interface
+set problems {}
+set middle_west [[[dict get $macros fg1] getBBox] xMax]
+set middle_east [[[dict get $macros bg0] getBBox] xMin]
+set buffer_east [[[dict get $macros tb1] getBBox] xMax]
+set bank_top [[[dict get $macros fg0] getBBox] yMax]
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {$name in {VDD VSS}} continue
+  set pins [$bterm getBPins]
+  if {[llength $pins] != 1} {
+    lappend problems "$name has [llength $pins] pins"
+    continue
+  }
+  set box [[lindex $pins 0] getBBox]
+  if {[$box yMax] == [$die yMax]} {
+    set edge north
+  } elseif {[$box yMin] == [$die yMin]} {
+    set edge south
+  } elseif {[$box xMax] == [$die xMax]} {
+    set edge east
+  } elseif {[$box xMin] == [$die xMin]} {
+    set edge west
+  } else {
+    set edge inside
+  }
+  switch -regexp -- $name {
+    {^(cam|bg|layer)_} {
+      set planned north
+      set inside [expr {[$box xMax] <= $buffer_east}]
+      set where "over the tile buffers"
+    }
+    {^fill_} {
+      set planned north
+      set inside [expr {[$box xMin] >= $buffer_east && [$box xMax] <= [[[dict get $macros bg1] getBBox] xMin]}]
+      set where "between the tile buffers and the BG1 column"
+    }
+    {^(mesh|pix)_} {
+      set planned south
+      set inside [expr {[$box xMin] >= $middle_west && [$box xMax] <= $middle_east}]
+      set where "under the middle region"
+    }
+    default {
+      set planned east
+      set inside [expr {[$box yMin] >= $bank_top}]
+      set where "beside the north band"
+    }
+  }
+  if {$edge ne $planned} {
+    lappend problems "$name on the $edge edge, planned $planned"
+  } elseif {!$inside} {
+    lappend problems "$name not $where"
+  }
+}
+verdict "pin sides per interface" $problems
+
+# Routing layers
+# Signals on M1 to M7, supplies up to M9 with the M8/M9 mesh as block pins.
+set problems {}
+if {$min_routing_layer ne "M2" || $max_routing_layer ne "M7" || $min_clock_layer ni {M2 M3 M4 M5 M6 M7}} {
+  lappend problems "flow routes signals on $min_routing_layer to $max_routing_layer, clocks from $min_clock_layer"
+}
+set signal_layers {M1 M2 M3 M4 M5 M6 M7}
+foreach bterm [$block getBTerms] {
+  foreach pin [$bterm getBPins] {
+    foreach box [$pin getBoxes] {
+      set layer [[$box getTechLayer] getName]
+      if {[$bterm getSigType] in {POWER GROUND}} {
+        if {$layer ni {M8 M9}} {
+          lappend problems "[$bterm getName] pin on $layer"
+        }
+      } elseif {$layer ni $signal_layers} {
+        lappend problems "[$bterm getName] pin on $layer"
+      }
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  set shapes [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  $shapes begin $wire
+  while {[$shapes next $shape]} {
+    if {![$shape isVia] && [[$shape getTechLayer] getName] ni $signal_layers} {
+      lappend problems "[$net getName] routed on [[$shape getTechLayer] getName]"
+      break
+    }
+  }
+}
+verdict "routing layers" $problems
+
+# Scan plan
+# Sixteen chains in and out on the east edge, every clock gate's test enable
+# on scan_en, and the reset synchronizers' flops present by name and left
+# out of the chains.
+set problems {}
+foreach port {scan_in scan_out} {
+  for {set i 0} {$i < 16} {incr i} {
+    if {[$block findBTerm "$port\[$i\]"] eq "NULL"} {
+      lappend problems "no port $port\[$i\]"
+    }
+  }
+}
+foreach name {u_rst_core.u_sync.stage_1_q_reg u_rst_reg.u_sync.stage_1_q_reg} {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    lappend problems "no synchronizer flop $name"
+  } elseif {[string match SDF* [[$inst getMaster] getName]]} {
+    lappend problems "$name is a scan flop"
+  }
+}
+set scan_en [[$block findBTerm scan_en] getNet]
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm SE] getNet]
+  while {$net ne $scan_en} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      lappend problems "[$inst getName]/SE is not on scan_en"
+      break
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+}
+verdict "scan plan" $problems
+
+puts "check_floorplan: [expr {$failures ? "FAIL" : "PASS"}]"
+exit [expr {$failures ? 1 : 0}]
