@@ -91,14 +91,6 @@ package tapiolite_model_pkg;
     return (bin > 15) ? 15 : bin;
   endfunction
 
-  function automatic histogram_t tile_histogram(texel_t pixels [TILE_PIXELS], int base, int shift);
-    histogram_t counts;
-    counts = '0;
-    for (int n = 0; n < TILE_PIXELS; n++)
-      counts[depth_bin(texel_depth(pixels[n]), base, shift)] += 9'd1;
-    return counts;
-  endfunction
-
   // Two-means split, as the set of near bins
   function automatic logic [15:0] near_bins(histogram_t counts);
     int c0;
@@ -295,6 +287,41 @@ package tapiolite_model_pkg;
     bit clamped;
     bit minified;
   } footprint_t;
+
+  // One camera tile
+  class decomp_tile;
+    texel_t camera [TILE_PIXELS];
+    int pixels;
+
+    function new();
+      pixels = 0;
+    endfunction
+
+    function void add_camera_beat(texel_t data);
+      camera[pixels] = data;
+      pixels++;
+    endfunction
+
+    function bit complete();
+      return pixels == TILE_PIXELS;
+    endfunction
+
+    function histogram_t histogram(int base, int shift);
+      histogram_t counts;
+      counts = '0;
+      for (int n = 0; n < TILE_PIXELS; n++)
+        counts[depth_bin(texel_depth(camera[n]), base, shift)] += 9'd1;
+      return counts;
+    endfunction
+
+    function logic [15:0] near(int base, int shift);
+      return near_bins(histogram(base, shift));
+    endfunction
+
+    function logic [127:0] layer_beat(int n, texel_t old, logic [15:0] near_mask, int base, int shift, int k);
+      return classify(camera[n], old, near_mask[depth_bin(texel_depth(camera[n]), base, shift)], k);
+    endfunction
+  endclass
 
   // One output tile: mesh record, both source windows and the sampled registers
   class warp_tile;
