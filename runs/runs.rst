@@ -1,0 +1,58 @@
+Runs
+====
+
+Each row is one run of the flow on the full RTL, at the SS corner (0.63 V,
+100 C) for setup and the FF corner for hold, with func.sdc, ideal clocks and
+placement parasitics. Hold is for information until the clock tree is built.
+Area is standard-cell area including taps; the ten macros add 13,853 um2. DRC
+is not run before detailed routing. Figures that involve the SRAMs rest on
+their typical-only views and are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - flow-1
+     - global placement (placement failed)
+     - -92.4
+     - -1,649.3
+     - -15.3
+     - not run
+     - not run
+     - not recorded
+     - :doc:`flow_1`
+   * - flow-2
+     - placement
+     - -5.3
+     - -5.7
+     - -8.4
+     - 0
+     - not run
+     - not recorded
+     - :doc:`flow_2`
+   * - flow-3
+     - placement
+     - -5.3
+     - -5.7
+     - -8.4
+     - 0
+     - not run
+     - 9,294.6
+     - :doc:`flow_3`
+   * - flow-4
+     - placement
+     - -5.3
+     - -5.7
+     - -8.4
+     - 0
+     - not run
+     - 9,295.8
+     - :doc:`flow_4`
