@@ -35,7 +35,6 @@ proc cell_libs {corner flavours} {
 }
 
 # Synthesis
-set rtl_dir rtl
 set clock_period_ps 889
 set synth_flavours {RVT}
 set abc_script $::env(FLOW_HOME)/scripts/abc_speed.script
@@ -72,4 +71,3 @@ set min_clock_layer M4
 # Placement
 set place_density 0.62
 set timing_flavours {RVT LVT SLVT}
-set slvt_limit_pct 25

@@ -1,0 +1,2 @@
+# ECO rounds: each starts from the routed database with its extracted parasitics
+source flow/setup.tcl
