@@ -90,3 +90,23 @@ early: $(BUILD)/place.odb
 
 clean-flow:
 	rm -rf $(BUILD)
+
+# Testbench and sign-off checks that need only the sources
+SIGNOFF_CONFIG := signoff/tapiolite.toml
+SIGNOFF_CORES ?= 8
+.PHONY: bench mutants early-ci ci
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/bench
+
+mutants:
+	signoff run $(SIGNOFF_CONFIG) --only mutants -j $(SIGNOFF_CORES) --out build/signoff/mutants
+
+early-ci: $(BUILD)/place_global.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place_global.odb --out build/signoff/early
+
+# Continuous integration: sources, then the flow through global placement
+ci:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci
+	$(MAKE) ci-flow
+	$(MAKE) early-ci
