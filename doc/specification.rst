@@ -46,6 +46,42 @@ Units
      - ``tile_buffer_ram``, ``window_bank_ram``
      - wrappers of ``fakeram_256x64`` (two) and ``fakeram7_64x256`` (eight)
 
+Size and lane count
+-------------------
+
+The sampler lanes set most of the area, and ``LANES`` (a parameter of
+``tapiolite``) chooses one lane per layer or one lane shared by both on
+alternate cycles. Both settings were synthesized with the flow's own
+recipe (``make synth``, RVT at SS, flat):
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LANES``
+     - cells
+     - cells without buffers
+     - flops
+     - clock gates
+     - output tile
+   * - 2
+     - 68,660
+     - 63,888
+     - 9,725
+     - 133
+     - 384 cycles
+   * - 1
+     - 52,375
+     - 48,789
+     - 8,495
+     - 127
+     - 512 cycles
+
+One shared lane comes nearer the estimate of 50,000 cells, but it takes
+512 cycles a tile, and the specification's throughput goal is 384. The
+block therefore keeps ``LANES`` = 2 and is 37% above the cell estimate.
+The two lanes alone are about 41,000 cells, half of them in the 24
+interpolation multipliers of each lane.
+
 Clocks, resets and modes
 ------------------------
 
@@ -141,6 +177,38 @@ Ingest of tile N+1 overlaps the read-back of tile N, so each buffer is busy
 cycles a tile. The bin of each pixel is stored beside it in the tile
 buffer (texel bits 58:55), so classify does not need the depth range again.
 
+The histogram is kept in cumulative form. The first split of the two-means
+unit always falls at bin 7, and the second always at a bin from 4 to 11,
+so for each threshold from 4 to 11 the unit keeps the count of pixels at or
+below it and their bin sum, plus the tile's totals. These are the only
+sums the two steps read, and no adder tree follows the copy. The two-means
+unit then takes 12 cycles: operands, four radix-4 division steps, the
+select, operands again, four more steps and the result.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - cycles or size
+   * - camera beat to tile-buffer write
+     - 3 cycles (pin register, offset, bin, write)
+   * - two-means, from the histogram copy to the split
+     - 12 cycles
+   * - pixel FIFO
+     - 16 entries of 50 bits
+   * - old background
+     - pin register and a 3-entry queue
+   * - layers queue
+     - 3 entries and the output register, 4 credits
+   * - last camera beat to first layers beat
+     - 19 cycles
+
+The FIFO is deeper than the two-means latency because the next tile may
+start writing a buffer while its read-back still has up to four reads
+left. A buffer is offered to the next tile only when the FIFO has room for
+all of them. The steady occupancy is 12, so a FIFO of 15 entries would lose
+throughput.
+
 Warp
 ----
 
@@ -156,6 +224,34 @@ Fill and warp share the single-port banks. A tile takes 256 fill cycles
 (the foreground window, then the background window) and 128 read cycles,
 so an output tile leaves every 384 cycles. The warp pipeline drains while
 the next tile fills.
+
+Front stages
+~~~~~~~~~~~~
+
+Coordinates are computed ahead of the issue, in six stages that hold
+together while the next pair cannot issue. The formula of the interface is
+rearranged exactly as ``16 * TL + (BL - TL) * j + 8`` per row and
+``(16 * left + width * i) >> 8`` per pixel, with the corner differences
+formed in the mesh loader. Each multiply by a 5-bit factor is split into a
+carry-save stage and an add stage, because a one-cycle multiply and add
+needed about 19 gate levels at SS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - work
+   * - F0
+     - pair generator
+   * - F1, F2
+     - row carry-save, row sum (left edge and width)
+   * - F3, F4
+     - pixel carry-save, pixel sum (coordinates)
+   * - F5
+     - clamp and origin quad
+   * - issue
+     - offsets, bank addresses, chip enables and sideband registered, an
+       output slot taken
 
 Pipeline from the window read
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -180,7 +276,15 @@ Pipeline from the window read
      - output register, ``pix_data`` at the port
 
 A pair is at the port 7 cycles after its window read, against the
-specification's limit of 9.
+specification's limit of 9. With one shared lane it is 8.
+
+The output queue reserves a slot for each pair at issue. The credit loop R
+is 10 cycles: issue to read 1, read to port 7, port to transfer 1, and the
+registered transfer back to the next issue 1. The queue has exactly R slots
+(the output register and a 9-entry FIFO, bypassed when empty). Nine slots
+gave 398 cycles a tile, and eleven gave latencies of 10 cycles after a
+stall. With one lane R is 11 at one pair every two cycles, and the same ten
+slots suffice.
 
 Clock gating, isolation and power
 ---------------------------------
@@ -215,6 +319,12 @@ take 13,853 um2 (eight banks of 33.25 x 46.8 um and two tile buffers of
    | FG2  |channel| FG3  | coords    | BG2  |channel| BG3  |
    +------+-------+------+-----------+------+-------+------+
    south pins: mesh and pix, at the middle
+
+The lane channels are 39.3 um wide and the middle region 26.2 um, from the
+die width less four bank columns. The camera, background and layers pins
+sit at the west end of the north edge, over the tile buffers, rather than
+west of centre, so that the fill pins run unbroken from the foreground
+channel to the background channel.
 
 The eight banks stand in four columns of two, flush with the south core
 edge. Each column faces a lane channel with its pin edge, so that each
