@@ -94,7 +94,7 @@ clean-flow:
 # Testbench and sign-off checks that need only the sources
 SIGNOFF_CONFIG := signoff/tapiolite.toml
 SIGNOFF_CORES ?= 8
-.PHONY: bench mutants early-ci ci
+.PHONY: bench mutants early-ci ci check-clock-gating check-clock-gating-case
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/bench
@@ -105,8 +105,21 @@ mutants:
 early-ci: $(BUILD)/place_global.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place_global.odb --out build/signoff/early
 
+# Share of flops behind a clock gate, and a sparse netlist that must fail
+check-clock-gating: $(BUILD)/1_synth.v
+	NETLIST=$(BUILD)/1_synth.v $(OPENROAD) scripts/check_clock_gating.tcl
+
+check-clock-gating-case:
+	@mkdir -p $(BUILD)
+	@if NETLIST=tests/cases/clock_gating_sparse.v TOP=clock_gating_sparse $(OPENROAD) scripts/check_clock_gating.tcl > $(BUILD)/clock_gating_case.log 2>&1; then \
+	  echo "tests/cases/clock_gating_sparse.v: not caught"; exit 1; \
+	else \
+	  echo "tests/cases/clock_gating_sparse.v: caught"; grep "^FAIL" $(BUILD)/clock_gating_case.log; \
+	fi
+
 # Continuous integration: sources, then the flow through global placement
 ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci
 	$(MAKE) ci-flow
+	$(MAKE) check-clock-gating check-clock-gating-case
 	$(MAKE) early-ci

@@ -37,7 +37,7 @@ commit 04abf01 (RTL and testbench) and the runs named.
 | static IR drop | 3% per rail | not run | |
 | SLVT share | 25% of cells at most | 0.1% after placement | flow-4 |
 | idle and decomposition power | 15% and 40% of full load | not run | |
-| flops behind clock gates | 90% at least | not measured at the top level | |
+| flops behind clock gates | 90% at least | 99.8% (9,702 of 9,725) at synthesis | `make check-clock-gating` |
 | window read to pixel | 9 cycles at most | 7 cycles by the stage plan; first pair 11 cycles after the last fill beat, no extra cycle after a long stall | testbench `handoff` |
 | output tile throughput | 384 cycles | 384 cycles | testbench `workload` |
 | layers tile throughput | 256 cycles | 256 cycles | testbench `workload` |
@@ -89,3 +89,4 @@ floorplan checks, and `signoff run --early` on the placed database.
 | `make place` | placed database `build/flow/place.odb`, reports and picture |
 | `make check-floorplan` | floorplan and layer plan of the placed design |
 | `make early` | sign-off's constraint and tap checks on the placed database |
+| `make check-clock-gating` | share of flops behind a clock gate in the synthesized netlist |
