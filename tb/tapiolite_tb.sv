@@ -10,7 +10,7 @@ module tapiolite_tb;
   localparam realtime REG_PERIOD_NS = 10.0;
   localparam realtime FOREVER_NS = 1.0e9;
 
-  // Window read to port, from the specification's pipeline table
+  // Window read to port with pix_ready held at 1, and its limit
   localparam int PIPELINE_CYCLES = 7;
   localparam int LATENCY_LIMIT = 9;
 
@@ -108,35 +108,70 @@ module tapiolite_tb;
     end
   end
 
-  // Random numbers, reproducible from +seed
-  logic [63:0] random_state = 64'h9E37_79B9_7F4A_7C15;
+  // Random numbers, reproducible from +seed. Generators live in classes
+  // because Verilator inlines module tasks and functions at every call.
+  class random_source;
+    logic [63:0] state;
+
+    function new();
+      state = 64'h9E37_79B9_7F4A_7C15;
+    endfunction
+
+    function void seed(int value);
+      state = 64'h9E37_79B9_7F4A_7C15 ^ (64'(value) * 64'h0000_0100_0000_01B3);
+      for (int n = 0; n < 4; n++)
+        void'(random32());
+    endfunction
+
+    function logic [31:0] random32();
+      state ^= state >> 12;
+      state ^= state << 25;
+      state ^= state >> 27;
+      return 32'((state * 64'h2545_F491_4F6C_DD1D) >> 32);
+    endfunction
+
+    function logic [63:0] random64();
+      logic [63:0] value;
+      value[31:0] = random32();
+      value[63:32] = random32();
+      return value;
+    endfunction
+
+    function int random_range(int low, int high);
+      if (high <= low)
+        return low;
+      return low + int'(random32() % 32'(high - low + 1));
+    endfunction
+
+    function bit chance(int percent);
+      return random_range(0, 99) < percent;
+    endfunction
+
+    function real random_real(real low, real high);
+      return low + (high - low) * real'(random32() % 32'd1000000) / 1000000.0;
+    endfunction
+  endclass
+
+  random_source rng = new();
 
   function automatic logic [31:0] random32();
-    random_state ^= random_state >> 12;
-    random_state ^= random_state << 25;
-    random_state ^= random_state >> 27;
-    return 32'((random_state * 64'h2545_F491_4F6C_DD1D) >> 32);
+    return rng.random32();
   endfunction
 
   function automatic logic [63:0] random64();
-    logic [63:0] value;
-    value[31:0] = random32();
-    value[63:32] = random32();
-    return value;
+    return rng.random64();
   endfunction
 
   function automatic int random_range(int low, int high);
-    if (high <= low)
-      return low;
-    return low + int'(random32() % 32'(high - low + 1));
+    return rng.random_range(low, high);
   endfunction
 
   function automatic bit chance(int percent);
-    return random_range(0, 99) < percent;
+    return rng.chance(percent);
   endfunction
 
   function automatic real random_real(real low, real high);
-    return low + (high - low) * real'(random32() % 32'd1000000) / 1000000.0;
+    return rng.random_real(low, high);
   endfunction
 
   // Verdict
@@ -323,6 +358,7 @@ module tapiolite_tb;
   class warp_record;
     warp_tile model;
     realtime fill_first;
+    realtime fill_last;
     longint fill_first_cycle;
     longint fill_last_cycle;
     longint first_pair_cycle;
@@ -337,6 +373,7 @@ module tapiolite_tb;
     function new();
       model = new();
       fill_first = 0.0;
+      fill_last = 0.0;
       fill_first_cycle = -1;
       fill_last_cycle = -1;
       first_pair_cycle = -1;
@@ -444,8 +481,10 @@ module tapiolite_tb;
       end
     end
     record.model.add_fill_beat(data);
-    if (record.model.fill_complete())
+    if (record.model.fill_complete()) begin
+      record.fill_last = now;
       record.fill_last_cycle = cycle;
+    end
     if (record.model.fill_complete() && record.model.mesh_complete())
       record.status = record.model.status_bits();
     fill_moved++;
@@ -483,8 +522,8 @@ module tapiolite_tb;
     register_history fill;
     age = history[ADDR_AGE_LIMIT];
     fill = history[ADDR_FILL_COLOR];
-    age.collect(record.fill_first, now, pending_valid && pending_address == ADDR_AGE_LIMIT, pending_value, pending_start);
-    fill.collect(record.fill_first, now, pending_valid && pending_address == ADDR_FILL_COLOR, pending_value, pending_start);
+    age.collect(record.fill_last, now, pending_valid && pending_address == ADDR_AGE_LIMIT, pending_value, pending_start);
+    fill.collect(record.fill_last, now, pending_valid && pending_address == ADDR_FILL_COLOR, pending_value, pending_start);
     foreach (age.found[a])
       foreach (fill.found[b]) begin
         record.candidate_age.push_back(int'(age.found[a][7:0]));
@@ -912,82 +951,24 @@ module tapiolite_tb;
   end
 
   // Register host: four-phase access, one at a time. The host samples and
-  // drives on falling edges of reg_clk, away from the block's own edge.
+  // drives on falling edges of reg_clk, away from the block's own edge. One
+  // process performs every access; callers post a request and wait.
+  localparam int HOST_PLAIN = 0;
+  localparam int HOST_CHECK = 1;
+  localparam int HOST_EXPECT = 2;
   bit reg_busy = 1'b0;
-
-  task automatic reg_access(input bit write, input logic [7:0] address, input logic [31:0] data,
-                            output logic [31:0] rdata, output realtime start, output realtime finish,
-                            output bit aborted, output bit core_reset_seen);
-    int resets;
-    int side_resets;
-    int epoch;
-    int waited;
-    aborted = 1'b0;
-    core_reset_seen = 1'b0;
-    rdata = '0;
-    start = 0.0;
-    finish = 0.0;
-    while (reg_busy)
-      @(negedge reg_clk);
-    reg_busy = 1'b1;
-    waited = 0;
-    @(negedge reg_clk);
-    while ((!reg_rst_n || reg_ack) && waited < REG_TIMEOUT) begin
-      @(negedge reg_clk);
-      waited++;
-    end
-    if (waited >= REG_TIMEOUT)
-      report_error("reg_ack did not fall before a new access");
-    resets = reg_host_resets;
-    side_resets = reg_side_resets;
-    epoch = core_epoch;
-    if (write) begin
-      pending_valid = 1'b1;
-      pending_address = address;
-      pending_value = data & register_write_mask(address);
-    end
-    start = $realtime;
-    pending_start = start;
-    reg_req <= 1'b1;
-    reg_we <= write;
-    reg_addr <= address;
-    reg_wdata <= write ? data : random32();
-    waited = 0;
-    do begin
-      @(negedge reg_clk);
-      waited++;
-    end while (!reg_ack && resets == reg_host_resets && waited < REG_TIMEOUT);
-    finish = $realtime;
-    if (resets != reg_host_resets) begin
-      aborted = 1'b1;
-      if (write && epoch == core_epoch)
-        record_write(address, data, start, FOREVER_NS, 1'b1);
-      pending_valid = 1'b0;
-      reg_busy = 1'b0;
-      return;
-    end
-    if (waited >= REG_TIMEOUT)
-      report_error($sformatf("register access to %h not acknowledged", address));
-    rdata = reg_rdata;
-    reg_accesses++;
-    reg_req <= 1'b0;
-    reg_wdata <= random32();
-    core_reset_seen = epoch != core_epoch;
-    last_access_reg_reset = side_resets != reg_side_resets;
-    if (write && rdata !== 32'h0)
-      report_error($sformatf("write to %h acknowledged with reg_rdata %h, expected 0", address, rdata));
-    if (write && !core_reset_seen)
-      record_write(address, data, start, finish, last_access_reg_reset);
-    pending_valid = 1'b0;
-    waited = 0;
-    do begin
-      @(negedge reg_clk);
-      waited++;
-    end while (reg_ack && resets == reg_host_resets && waited < REG_TIMEOUT);
-    if (waited >= REG_TIMEOUT)
-      report_error($sformatf("reg_ack did not fall after the access to %h", address));
-    reg_busy = 1'b0;
-  endtask
+  bit host_request = 1'b0;
+  bit host_done = 1'b0;
+  bit host_write = 1'b0;
+  logic [7:0] host_address = '0;
+  logic [31:0] host_data = '0;
+  int host_mode = 0;
+  logic [31:0] host_expected = '0;
+  logic [31:0] host_rdata = '0;
+  realtime host_start = 0.0;
+  realtime host_finish = 0.0;
+  bit host_aborted = 1'b0;
+  bit host_core_reset = 1'b0;
 
   function automatic void record_write(logic [7:0] address, logic [31:0] data, realtime start, realtime finish, bit uncertain);
     if (address == ADDR_STATUS) begin
@@ -1000,15 +981,6 @@ module tapiolite_tb;
       history[address].add(data & register_write_mask(address), start, finish, uncertain);
     end
   endfunction
-
-  task automatic reg_write(logic [7:0] address, logic [31:0] data);
-    logic [31:0] rdata;
-    realtime start;
-    realtime finish;
-    bit aborted;
-    bit reset_seen;
-    reg_access(1'b1, address, data, rdata, start, finish, aborted, reset_seen);
-  endtask
 
   // Expected read values of one register, as a range for counters
   function automatic int tiles_before(realtime times [$], realtime limit);
@@ -1043,16 +1015,10 @@ module tapiolite_tb;
     end
   endfunction
 
-  task automatic reg_read_check(logic [7:0] address, output logic [31:0] value);
-    realtime start;
-    realtime finish;
-    bit aborted;
-    bit reset_seen;
+  // A read against the model: exact, a set of values, or a range for counters
+  function automatic void check_read(logic [7:0] address, logic [31:0] value, realtime start, realtime finish, bit reset_seen);
     int low;
     int high;
-    reg_access(1'b0, address, 32'h0, value, start, finish, aborted, reset_seen);
-    if (aborted)
-      return;
     if (reset_seen) begin
       if (value != 0 && address != ADDR_ID && register_write_mask(address) == 0)
         return;
@@ -1094,81 +1060,126 @@ module tapiolite_tb;
             report_error($sformatf("register %h read %h, expected %h", address, value, known.found[0]));
         end
     endcase
+  endfunction
+
+  initial begin
+    int resets;
+    int side_resets;
+    int epoch;
+    int waited;
+    forever begin
+      wait (host_request && !host_done);
+      host_aborted = 1'b0;
+      host_core_reset = 1'b0;
+      host_rdata = '0;
+      waited = 0;
+      @(negedge reg_clk);
+      while ((!reg_rst_n || reg_ack) && waited < REG_TIMEOUT) begin
+        @(negedge reg_clk);
+        waited++;
+      end
+      if (waited >= REG_TIMEOUT)
+        report_error("reg_ack did not fall before a new access");
+      resets = reg_host_resets;
+      side_resets = reg_side_resets;
+      epoch = core_epoch;
+      if (host_write) begin
+        pending_valid = 1'b1;
+        pending_address = host_address;
+        pending_value = host_data & register_write_mask(host_address);
+      end
+      host_start = $realtime;
+      pending_start = host_start;
+      reg_req <= 1'b1;
+      reg_we <= host_write;
+      reg_addr <= host_address;
+      reg_wdata <= host_write ? host_data : random32();
+      waited = 0;
+      do begin
+        @(negedge reg_clk);
+        waited++;
+      end while (!reg_ack && resets == reg_host_resets && waited < REG_TIMEOUT);
+      host_finish = $realtime;
+      if (resets != reg_host_resets) begin
+        host_aborted = 1'b1;
+        if (host_write && epoch == core_epoch)
+          record_write(host_address, host_data, host_start, FOREVER_NS, 1'b1);
+        pending_valid = 1'b0;
+      end else begin
+        if (waited >= REG_TIMEOUT)
+          report_error($sformatf("register access to %h not acknowledged", host_address));
+        host_rdata = reg_rdata;
+        reg_accesses++;
+        reg_req <= 1'b0;
+        reg_wdata <= random32();
+        host_core_reset = epoch != core_epoch;
+        last_access_reg_reset = side_resets != reg_side_resets;
+        if (host_write && host_rdata !== 32'h0)
+          report_error($sformatf("write to %h acknowledged with reg_rdata %h, expected 0", host_address, host_rdata));
+        if (host_write && !host_core_reset)
+          record_write(host_address, host_data, host_start, host_finish, last_access_reg_reset);
+        pending_valid = 1'b0;
+        if (host_mode == HOST_CHECK)
+          check_read(host_address, host_rdata, host_start, host_finish, host_core_reset);
+        if (host_mode == HOST_EXPECT && host_rdata !== host_expected)
+          report_error($sformatf("register %h read %h, expected %h", host_address, host_rdata, host_expected));
+        waited = 0;
+        do begin
+          @(negedge reg_clk);
+          waited++;
+        end while (reg_ack && resets == reg_host_resets && waited < REG_TIMEOUT);
+        if (waited >= REG_TIMEOUT)
+          report_error($sformatf("reg_ack did not fall after the access to %h", host_address));
+      end
+      host_done = 1'b1;
+    end
+  end
+
+  task automatic reg_call(bit write, logic [7:0] address, logic [31:0] data, int mode, logic [31:0] expected);
+    while (reg_busy)
+      @(negedge reg_clk);
+    reg_busy = 1'b1;
+    host_write = write;
+    host_address = address;
+    host_data = data;
+    host_mode = mode;
+    host_expected = expected;
+    host_request = 1'b1;
+    wait (host_done);
+    host_request = 1'b0;
+    host_done = 1'b0;
+    reg_busy = 1'b0;
+  endtask
+
+  task automatic reg_access(input bit write, input logic [7:0] address, input logic [31:0] data,
+                            output logic [31:0] rdata, output realtime start, output realtime finish,
+                            output bit aborted, output bit core_reset_seen);
+    reg_call(write, address, data, HOST_PLAIN, '0);
+    rdata = host_rdata;
+    start = host_start;
+    finish = host_finish;
+    aborted = host_aborted;
+    core_reset_seen = host_core_reset;
+  endtask
+
+  task automatic reg_write(logic [7:0] address, logic [31:0] data);
+    reg_call(1'b1, address, data, HOST_PLAIN, '0);
+  endtask
+
+  task automatic reg_read_check(logic [7:0] address, output logic [31:0] value);
+    reg_call(1'b0, address, '0, HOST_CHECK, '0);
+    value = host_rdata;
   endtask
 
   task automatic reg_check(logic [7:0] address);
-    logic [31:0] value;
-    reg_read_check(address, value);
+    reg_call(1'b0, address, '0, HOST_CHECK, '0);
   endtask
 
   task automatic reg_expect(logic [7:0] address, logic [31:0] expected);
-    logic [31:0] value;
-    realtime start;
-    realtime finish;
-    bit aborted;
-    bit reset_seen;
-    reg_access(1'b0, address, 32'h0, value, start, finish, aborted, reset_seen);
-    if (value !== expected)
-      report_error($sformatf("register %h read %h, expected %h", address, value, expected));
+    reg_call(1'b0, address, '0, HOST_EXPECT, expected);
   endtask
 
-  // Stimulus: camera tiles
-  int tile_tag = 0;
-
-  function automatic int clip(int value, int low, int high);
-    return (value < low) ? low : ((value > high) ? high : value);
-  endfunction
-
-  function automatic int depth_in_bin(int bin, int base, int shift);
-    int low;
-    low = base + (bin << shift);
-    if (low > 65535)
-      return random_range(base, 65535);
-    return clip(low + random_range(0, (1 << shift) - 1), 0, 65535);
-  endfunction
-
-  // Styles: 0 two clusters, 1 depths 0 and 65535, 2 one depth, 3 any depth, 4 background at age 254 and 255
-  function automatic void push_decomp_tile(int style, int base, int shift);
-    int near_bin;
-    int far_bin;
-    int near_share;
-    int single;
-    int depth;
-    int age;
-    logic [63:0] camera;
-    logic [63:0] old;
-    near_bin = random_range(0, 6);
-    far_bin = random_range(near_bin + 2, 15);
-    near_share = random_range(10, 90);
-    single = random_range(0, 65535);
-    for (int n = 0; n < TILE_PIXELS; n++) begin
-      case (style)
-        1: depth = chance(50) ? 0 : 65535;
-        2: depth = single;
-        3: depth = random_range(0, 65535);
-        default:
-          if (chance(4))
-            depth = (base > 0) ? random_range(0, base - 1) : 0;
-          else if (chance(4))
-            depth = random_range(clip(base + (16 << shift), 0, 65535), 65535);
-          else
-            depth = depth_in_bin(chance(near_share) ? near_bin : far_bin, base, shift);
-      endcase
-      camera = random64();
-      camera[45:30] = depth[15:0];
-      old = random64();
-      if (style == 4)
-        old[53:46] = chance(50) ? 8'd254 : 8'd255;
-      else if (chance(10))
-        old[53:46] = 8'(random_range(250, 255));
-      if (style == 1)
-        old[45:30] = chance(50) ? 16'd0 : 16'd65535;
-      cam_queue.push_back(camera);
-      bg_queue.push_back(old);
-    end
-  endfunction
-
-  // Stimulus: mesh records and window fills
+  // Stimulus
   typedef struct {
     real u;
     real v;
@@ -1178,83 +1189,6 @@ module tapiolite_tb;
     real tv;
     int jitter;
   } mesh_shape_t;
-
-  function automatic logic [31:0] corner_word(real u, real v);
-    int iu;
-    int iv;
-    iu = clip(int'(u * 64.0), -32768, 32767);
-    iv = clip(int'(v * 64.0), -32768, 32767);
-    return make_corner(iu, iv);
-  endfunction
-
-  function automatic void shape_corners(mesh_shape_t shape, output logic [31:0] tl, output logic [31:0] tr,
-                                        output logic [31:0] bl, output logic [31:0] br);
-    tl = corner_word(shape.u, shape.v);
-    tr = corner_word(shape.u + 16.0 * shape.su, shape.v + 16.0 * shape.sv);
-    bl = corner_word(shape.u + 16.0 * shape.tu, shape.v + 16.0 * shape.tv);
-    br = corner_word(shape.u + 16.0 * (shape.su + shape.tu) + real'(shape.jitter) / 64.0,
-                     shape.v + 16.0 * (shape.sv + shape.tv) - real'(shape.jitter) / 64.0);
-  endfunction
-
-  // A layer's mesh: scale in texels a pixel, rotation, and where it sits
-  // (0 inside the window, 1 to 4 across the left, right, top or bottom edge)
-  function automatic mesh_shape_t random_shape(real scale, real angle, bit mirror, int place);
-    mesh_shape_t shape;
-    real stretch;
-    real corner_u [4];
-    real corner_v [4];
-    real low_u;
-    real high_u;
-    real low_v;
-    real high_v;
-    stretch = random_real(0.9, 1.1);
-    shape.su = scale * $cos(angle);
-    shape.sv = scale * $sin(angle);
-    shape.tu = -scale * stretch * $sin(angle) * (mirror ? -1.0 : 1.0);
-    shape.tv = scale * stretch * $cos(angle) * (mirror ? -1.0 : 1.0);
-    shape.jitter = random_range(-6, 6);
-    corner_u[0] = 0.0;
-    corner_v[0] = 0.0;
-    corner_u[1] = 16.0 * shape.su;
-    corner_v[1] = 16.0 * shape.sv;
-    corner_u[2] = 16.0 * shape.tu;
-    corner_v[2] = 16.0 * shape.tv;
-    corner_u[3] = corner_u[1] + corner_u[2];
-    corner_v[3] = corner_v[1] + corner_v[2];
-    low_u = corner_u[0];
-    high_u = corner_u[0];
-    low_v = corner_v[0];
-    high_v = corner_v[0];
-    for (int c = 1; c < 4; c++) begin
-      low_u = (corner_u[c] < low_u) ? corner_u[c] : low_u;
-      high_u = (corner_u[c] > high_u) ? corner_u[c] : high_u;
-      low_v = (corner_v[c] < low_v) ? corner_v[c] : low_v;
-      high_v = (corner_v[c] > high_v) ? corner_v[c] : high_v;
-    end
-    if (high_u - low_u < 30.4)
-      shape.u = -low_u + random_real(0.25, 30.7 - (high_u - low_u));
-    else
-      shape.u = -low_u + random_real(-2.0, 0.5);
-    if (high_v - low_v < 30.4)
-      shape.v = -low_v + random_real(0.25, 30.7 - (high_v - low_v));
-    else
-      shape.v = -low_v + random_real(-2.0, 0.5);
-    case (place)
-      1: shape.u = -low_u - random_real(0.02, 4.0);
-      2: shape.u = -high_u + 31.0 + random_real(0.0, 4.0);
-      3: shape.v = -low_v - random_real(0.02, 4.0);
-      4: shape.v = -high_v + 31.0 + random_real(0.0, 4.0);
-      default: ;
-    endcase
-    return shape;
-  endfunction
-
-  function automatic mesh_shape_t magnified_shape();
-    return random_shape(random_real(0.35, 0.97), random_real(0.0, 6.2832), chance(30), 0);
-  endfunction
-
-  // Window contents: present share of the foreground (percent, or -1 for a
-  // straight foreground edge), and the background age range
   typedef struct {
     int present_share;
     int age_low;
@@ -1262,76 +1196,273 @@ module tapiolite_tb;
     int depth_mode;
   } window_style_t;
 
-  function automatic window_style_t default_window();
-    window_style_t style;
-    style.present_share = random_range(-1, 100);
-    style.age_low = 0;
-    style.age_high = 64;
-    style.depth_mode = 0;
-    return style;
-  endfunction
+  class stimulus;
+    random_source source;
+    int tile_tag;
+    logic [63:0] camera_beats [$];
+    logic [63:0] old_beats [$];
+    logic [63:0] mesh_beats [$];
+    logic [511:0] fill_beats [$];
 
-  function automatic logic [63:0] window_texel(int layer, int x, int y, window_style_t style, real edge_a, real edge_b, real edge_c);
-    logic [63:0] t;
-    bit present;
-    t = random64();
-    if (layer == 0) begin
-      if (style.present_share < 0)
-        present = edge_a * real'(x) + edge_b * real'(y) > edge_c;
+    function new(random_source shared);
+      source = shared;
+      tile_tag = 0;
+    endfunction
+
+    function logic [31:0] random32();
+      return source.random32();
+    endfunction
+
+    function logic [63:0] random64();
+      return source.random64();
+    endfunction
+
+    function int random_range(int low, int high);
+      return source.random_range(low, high);
+    endfunction
+
+    function bit chance(int percent);
+      return source.chance(percent);
+    endfunction
+
+    function real random_real(real low, real high);
+      return source.random_real(low, high);
+    endfunction
+
+  
+    function int clip(int value, int low, int high);
+      return (value < low) ? low : ((value > high) ? high : value);
+    endfunction
+
+    function int depth_in_bin(int bin, int base, int shift);
+      int low;
+      low = base + (bin << shift);
+      if (low > 65535)
+        return random_range(base, 65535);
+      return clip(low + random_range(0, (1 << shift) - 1), 0, 65535);
+    endfunction
+
+    // Styles: 0 two clusters, 1 depths 0 and 65535, 2 one depth, 3 any depth, 4 background at age 254 and 255
+    function void decomp_tile(int style, int base, int shift);
+      int near_bin;
+      int far_bin;
+      int near_share;
+      int single;
+      int depth;
+      int age;
+      logic [63:0] camera;
+      logic [63:0] old;
+      near_bin = random_range(0, 6);
+      far_bin = random_range(near_bin + 2, 15);
+      near_share = random_range(10, 90);
+      single = random_range(0, 65535);
+      for (int n = 0; n < TILE_PIXELS; n++) begin
+        case (style)
+          1: depth = chance(50) ? 0 : 65535;
+          2: depth = single;
+          3: depth = random_range(0, 65535);
+          default:
+            if (chance(4))
+              depth = (base > 0) ? random_range(0, base - 1) : 0;
+            else if (chance(4))
+              depth = random_range(clip(base + (16 << shift), 0, 65535), 65535);
+            else
+              depth = depth_in_bin(chance(near_share) ? near_bin : far_bin, base, shift);
+        endcase
+        camera = random64();
+        camera[45:30] = depth[15:0];
+        old = random64();
+        if (style == 4)
+          old[53:46] = chance(50) ? 8'd254 : 8'd255;
+        else if (chance(10))
+          old[53:46] = 8'(random_range(250, 255));
+        if (style == 1)
+          old[45:30] = chance(50) ? 16'd0 : 16'd65535;
+        camera_beats.push_back(camera);
+        old_beats.push_back(old);
+      end
+    endfunction
+
+    // Stimulus: mesh records and window fills
+
+    function logic [31:0] corner_word(real u, real v);
+      int iu;
+      int iv;
+      iu = clip(int'(u * 64.0), -32768, 32767);
+      iv = clip(int'(v * 64.0), -32768, 32767);
+      return make_corner(iu, iv);
+    endfunction
+
+    function void shape_corners(mesh_shape_t shape, output logic [31:0] tl, output logic [31:0] tr,
+                                          output logic [31:0] bl, output logic [31:0] br);
+      tl = corner_word(shape.u, shape.v);
+      tr = corner_word(shape.u + 16.0 * shape.su, shape.v + 16.0 * shape.sv);
+      bl = corner_word(shape.u + 16.0 * shape.tu, shape.v + 16.0 * shape.tv);
+      br = corner_word(shape.u + 16.0 * (shape.su + shape.tu) + real'(shape.jitter) / 64.0,
+                       shape.v + 16.0 * (shape.sv + shape.tv) - real'(shape.jitter) / 64.0);
+    endfunction
+
+    // A layer's mesh: scale in texels a pixel, rotation, and where it sits
+    // (0 inside the window, 1 to 4 across the left, right, top or bottom edge)
+    function mesh_shape_t random_shape(real scale, real angle, bit mirror, int place);
+      mesh_shape_t shape;
+      real stretch;
+      real corner_u [4];
+      real corner_v [4];
+      real low_u;
+      real high_u;
+      real low_v;
+      real high_v;
+      stretch = random_real(0.9, 1.1);
+      shape.su = scale * $cos(angle);
+      shape.sv = scale * $sin(angle);
+      shape.tu = -scale * stretch * $sin(angle) * (mirror ? -1.0 : 1.0);
+      shape.tv = scale * stretch * $cos(angle) * (mirror ? -1.0 : 1.0);
+      shape.jitter = random_range(-6, 6);
+      corner_u[0] = 0.0;
+      corner_v[0] = 0.0;
+      corner_u[1] = 16.0 * shape.su;
+      corner_v[1] = 16.0 * shape.sv;
+      corner_u[2] = 16.0 * shape.tu;
+      corner_v[2] = 16.0 * shape.tv;
+      corner_u[3] = corner_u[1] + corner_u[2];
+      corner_v[3] = corner_v[1] + corner_v[2];
+      low_u = corner_u[0];
+      high_u = corner_u[0];
+      low_v = corner_v[0];
+      high_v = corner_v[0];
+      for (int c = 1; c < 4; c++) begin
+        low_u = (corner_u[c] < low_u) ? corner_u[c] : low_u;
+        high_u = (corner_u[c] > high_u) ? corner_u[c] : high_u;
+        low_v = (corner_v[c] < low_v) ? corner_v[c] : low_v;
+        high_v = (corner_v[c] > high_v) ? corner_v[c] : high_v;
+      end
+      if (high_u - low_u < 30.4)
+        shape.u = -low_u + random_real(0.25, 30.7 - (high_u - low_u));
       else
-        present = chance(style.present_share);
-      t[54] = present;
-      t[53:46] = 8'(random_range(0, 255));
-      case (style.depth_mode)
-        1: t[45:30] = 16'(random_range(1000, 1003));
-        2: t[45:30] = chance(50) ? 16'd0 : 16'd65535;
-        default: t[45:30] = 16'(random_range(0, 40000));
+        shape.u = -low_u + random_real(-2.0, 0.5);
+      if (high_v - low_v < 30.4)
+        shape.v = -low_v + random_real(0.25, 30.7 - (high_v - low_v));
+      else
+        shape.v = -low_v + random_real(-2.0, 0.5);
+      case (place)
+        1: shape.u = -low_u - random_real(0.02, 4.0);
+        2: shape.u = -high_u + 31.0 + random_real(0.0, 4.0);
+        3: shape.v = -low_v - random_real(0.02, 4.0);
+        4: shape.v = -high_v + 31.0 + random_real(0.0, 4.0);
+        default: ;
       endcase
-    end else begin
-      t[54] = !chance(3);
-      t[53:46] = 8'(random_range(style.age_low, style.age_high));
-      case (style.depth_mode)
-        1: t[45:30] = 16'(random_range(1000, 1003));
-        2: t[45:30] = chance(50) ? 16'd0 : 16'd65535;
-        default: t[45:30] = 16'(random_range(20000, 65535));
-      endcase
-    end
-    return t;
+      return shape;
+    endfunction
+
+    function mesh_shape_t magnified_shape();
+      return random_shape(random_real(0.35, 0.97), random_real(0.0, 6.2832), chance(30), 0);
+    endfunction
+
+    // Window contents: present share of the foreground (percent, or -1 for a
+    // straight foreground edge), and the background age range
+
+    function window_style_t default_window();
+      window_style_t style;
+      style.present_share = random_range(-1, 100);
+      style.age_low = 0;
+      style.age_high = 64;
+      style.depth_mode = 0;
+      return style;
+    endfunction
+
+    function logic [63:0] window_texel(int layer, int x, int y, window_style_t style, real edge_a, real edge_b, real edge_c);
+      logic [63:0] t;
+      bit present;
+      t = random64();
+      if (layer == 0) begin
+        if (style.present_share < 0)
+          present = edge_a * real'(x) + edge_b * real'(y) > edge_c;
+        else
+          present = chance(style.present_share);
+        t[54] = present;
+        t[53:46] = 8'(random_range(0, 255));
+        case (style.depth_mode)
+          1: t[45:30] = 16'(random_range(1000, 1003));
+          2: t[45:30] = chance(50) ? 16'd0 : 16'd65535;
+          default: t[45:30] = 16'(random_range(0, 40000));
+        endcase
+      end else begin
+        t[54] = !chance(3);
+        t[53:46] = 8'(random_range(style.age_low, style.age_high));
+        case (style.depth_mode)
+          1: t[45:30] = 16'(random_range(1000, 1003));
+          2: t[45:30] = chance(50) ? 16'd0 : 16'd65535;
+          default: t[45:30] = 16'(random_range(20000, 65535));
+        endcase
+      end
+      return t;
+    endfunction
+
+    function void warp_tile(mesh_shape_t foreground, mesh_shape_t background, window_style_t style);
+      logic [31:0] corners [2][4];
+      logic [63:0] texels [2][32][32];
+      logic [511:0] beat;
+      real edge_a;
+      real edge_b;
+      real edge_c;
+      int layer;
+      int qx;
+      int qy;
+      shape_corners(foreground, corners[0][0], corners[0][1], corners[0][2], corners[0][3]);
+      shape_corners(background, corners[1][0], corners[1][1], corners[1][2], corners[1][3]);
+      tile_tag = (tile_tag + 1 + random_range(0, 3)) % 65536;
+      mesh_beats.push_back({48'd0, 16'(tile_tag)});
+      mesh_beats.push_back({corners[0][1], corners[0][0]});
+      mesh_beats.push_back({corners[0][3], corners[0][2]});
+      mesh_beats.push_back({corners[1][1], corners[1][0]});
+      mesh_beats.push_back({corners[1][3], corners[1][2]});
+      edge_a = random_real(-1.0, 1.0);
+      edge_b = random_real(-1.0, 1.0);
+      edge_c = random_real(-10.0, 10.0) + 15.5 * (edge_a + edge_b);
+      for (int l = 0; l < 2; l++)
+        for (int y = 0; y < 32; y++)
+          for (int x = 0; x < 32; x++)
+            texels[l][y][x] = window_texel(l, x, y, style, edge_a, edge_b, edge_c);
+      for (int n = 0; n < FILL_BEATS; n++) begin
+        for (int half = 0; half < 2; half++) begin
+          fill_quad(n, half, layer, qx, qy);
+          for (int t = 0; t < 4; t++)
+            beat[256 * half + 64 * t +: 64] = texels[layer][2 * qy + t / 2][2 * qx + t % 2];
+        end
+        fill_beats.push_back(beat);
+      end
+    endfunction
+  endclass
+
+  stimulus stim = new(rng);
+
+  function automatic void push_decomp_tile(int style, int base, int shift);
+    stim.decomp_tile(style, base, shift);
+    while (stim.camera_beats.size() > 0)
+      cam_queue.push_back(stim.camera_beats.pop_front());
+    while (stim.old_beats.size() > 0)
+      bg_queue.push_back(stim.old_beats.pop_front());
   endfunction
 
   function automatic void push_warp_tile(mesh_shape_t foreground, mesh_shape_t background, window_style_t style);
-    logic [31:0] corners [2][4];
-    logic [63:0] texels [2][32][32];
-    logic [511:0] beat;
-    real edge_a;
-    real edge_b;
-    real edge_c;
-    int layer;
-    int qx;
-    int qy;
-    shape_corners(foreground, corners[0][0], corners[0][1], corners[0][2], corners[0][3]);
-    shape_corners(background, corners[1][0], corners[1][1], corners[1][2], corners[1][3]);
-    tile_tag = (tile_tag + 1 + random_range(0, 3)) % 65536;
-    mesh_queue.push_back({48'd0, 16'(tile_tag)});
-    mesh_queue.push_back({corners[0][1], corners[0][0]});
-    mesh_queue.push_back({corners[0][3], corners[0][2]});
-    mesh_queue.push_back({corners[1][1], corners[1][0]});
-    mesh_queue.push_back({corners[1][3], corners[1][2]});
-    edge_a = random_real(-1.0, 1.0);
-    edge_b = random_real(-1.0, 1.0);
-    edge_c = random_real(-10.0, 10.0) + 15.5 * (edge_a + edge_b);
-    for (int l = 0; l < 2; l++)
-      for (int y = 0; y < 32; y++)
-        for (int x = 0; x < 32; x++)
-          texels[l][y][x] = window_texel(l, x, y, style, edge_a, edge_b, edge_c);
-    for (int n = 0; n < FILL_BEATS; n++) begin
-      for (int half = 0; half < 2; half++) begin
-        fill_quad(n, half, layer, qx, qy);
-        for (int t = 0; t < 4; t++)
-          beat[256 * half + 64 * t +: 64] = texels[layer][2 * qy + t / 2][2 * qx + t % 2];
-      end
-      fill_queue.push_back(beat);
-    end
+    stim.warp_tile(foreground, background, style);
+    while (stim.mesh_beats.size() > 0)
+      mesh_queue.push_back(stim.mesh_beats.pop_front());
+    while (stim.fill_beats.size() > 0)
+      fill_queue.push_back(stim.fill_beats.pop_front());
+  endfunction
+
+  function automatic mesh_shape_t random_shape(real scale, real angle, bit mirror, int place);
+    return stim.random_shape(scale, angle, mirror, place);
+  endfunction
+
+  function automatic mesh_shape_t magnified_shape();
+    return stim.magnified_shape();
+  endfunction
+
+  function automatic window_style_t default_window();
+    return stim.default_window();
   endfunction
 
   function automatic void push_random_warp_tile();
@@ -2233,17 +2364,26 @@ module tapiolite_tb;
       if (t < 5)
         gap[t] = int'(record.last_pair_cycle - warp_log[t + 1].fill_first_cycle);
     end
+    if (warp_log[2].last_pair_cycle - warp_log[2].first_pair_cycle < TILE_PAIRS - 1 + pix_stall_length / 2)
+      report_error("the pix_ready stall did not hold up tile 2");
     $display("FIGURE fill_to_pair_cycles %0d", fill_to_pair[0]);
-    $display("FIGURE handoff_stall_latency_excess %0d", gap[2] - gap[1]);
-    for (int t = 1; t < 6; t++)
-      if (fill_to_pair[t] != fill_to_pair[0])
-        report_error($sformatf("tile %0d: first pair %0d cycles after the last fill beat, tile 0 took %0d",
-                               t, fill_to_pair[t], fill_to_pair[0]));
-    if (gap[0] != gap[1] || gap[3] != gap[1])
-      report_error($sformatf("next fill started at different points before the last pair (%0d, %0d, %0d cycles)", gap[0], gap[1], gap[3]));
-    if (gap[2] - gap[1] < 0 || gap[2] - gap[1] > LATENCY_LIMIT - PIPELINE_CYCLES)
-      report_error($sformatf("after a long stall the last pair left %0d cycles later relative to its window read than without one (limit %0d)",
-                             gap[2] - gap[1], LATENCY_LIMIT - PIPELINE_CYCLES));
+    $display("FIGURE next_fill_to_pair_cycles %0d", gap[1]);
+    $display("FIGURE stalled_next_fill_to_pair_cycles %0d", gap[2]);
+
+    // The last fill beat moves at A, the first read is at A+3 and its pair
+    // moves at A+3+7+1. The next fill's first beat moves one cycle before the
+    // last read L, whose pair moves at L+7+1 unstalled and by L+9+1 after a stall.
+    for (int t = 0; t < 6; t++)
+      if (fill_to_pair[t] != 3 + PIPELINE_CYCLES + 1)
+        report_error($sformatf("tile %0d: first pair moved %0d cycles after the last fill beat, expected %0d",
+                               t, fill_to_pair[t], 3 + PIPELINE_CYCLES + 1));
+    for (int t = 0; t < 5; t++)
+      if (t != 2 && gap[t] != PIPELINE_CYCLES + 2)
+        report_error($sformatf("tile %0d: last pair moved %0d cycles after the next fill's first beat, expected %0d",
+                               t, gap[t], PIPELINE_CYCLES + 2));
+    if (gap[2] < PIPELINE_CYCLES + 2 || gap[2] > LATENCY_LIMIT + 2)
+      report_error($sformatf("after a long stall the last pair moved %0d cycles after the next fill's first beat, beyond the latency limit (at most %0d)",
+                             gap[2], LATENCY_LIMIT + 2));
     check_idle_end();
   endtask
 
@@ -2257,9 +2397,7 @@ module tapiolite_tb;
     void'($value$plusargs("seed=%d", seed));
     clk_high_ns = $floor(period_ns * 500.0) / 1000.0;
     clk_low_ns = period_ns - clk_high_ns;
-    random_state = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) * 64'h0000_0100_0000_01B3);
-    for (int n = 0; n < 4; n++)
-      void'(random32());
+    rng.seed(seed);
     $display("test %s seed %0d clk period %0.3f ns", test, seed, period_ns);
     if (self_check() != 0)
       report_error("reference model fails its own worked examples");
