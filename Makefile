@@ -119,7 +119,7 @@ check-clock-gating-case:
 
 # Continuous integration: sources, then the flow through global placement
 ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci
 	$(MAKE) ci-flow
 	$(MAKE) check-clock-gating check-clock-gating-case
 	$(MAKE) early-ci

@@ -43,8 +43,10 @@ commit 04abf01 (RTL and testbench) and the runs named.
 | layers tile throughput | 256 cycles | 256 cycles | testbench `workload` |
 | cells | about 50,000 | 68,660 at synthesis (`LANES` = 2) | `make synth` |
 
-Sign-off's source checks pass at commit f20a946: lock, design, the
-testbench's eleven runs, and mutants (26 of 30 caught overall, 18 of 20 in
+Sign-off's source checks pass: lock, design, the testbench's eleven runs
+(commit ca07dd2), coverage (100% of lines, 99.6% of branches; the one
+branch left is the scan bypass of the core reset synchronizer), and mutants
+(commit f20a946) (26 of 30 caught overall, 18 of 20 in
 control logic, against bars of 85% and 70%). Six mutants survive and are
 listed in the mutants report of `make ci`; each needs a better test.
 Open items stand in [signoff/pending](signoff/pending) with their figures.
@@ -78,7 +80,7 @@ The test command, which `.ci/run` calls, is
 
     make ci
 
-It runs `signoff run signoff/tapiolite.toml --only lock,design,bench,mutants`,
+It runs `signoff run signoff/tapiolite.toml --only lock,design,bench,coverage,mutants`,
 the flow through global placement with its constraint, macro, supply and
 floorplan checks, and `signoff run --early` on the placed database.
 
