@@ -1179,7 +1179,7 @@ module tapiolite_tb;
     reg_call(1'b0, address, '0, HOST_EXPECT, expected);
   endtask
 
-  // Stimulus
+  // Stimulus: a layer's mesh as an affine map plus a corner offset, in texels
   typedef struct {
     real u;
     real v;
@@ -1189,6 +1189,9 @@ module tapiolite_tb;
     real tv;
     int jitter;
   } mesh_shape_t;
+
+  // Window contents: present share of the foreground (percent, or -1 for a
+  // straight foreground edge), the background age range and a depth pattern
   typedef struct {
     int present_share;
     int age_low;
@@ -1242,25 +1245,41 @@ module tapiolite_tb;
       return clip(low + random_range(0, (1 << shift) - 1), 0, 65535);
     endfunction
 
-    // Styles: 0 two clusters, 1 depths 0 and 65535, 2 one depth, 3 any depth, 4 background at age 254 and 255
+    // Styles: 0 two clusters, 1 depths 0 and 65535, 2 one depth, 3 any depth,
+    // 4 background at age 254 and 255, 5 a few bins of random weight, 6 the top bins
     function void decomp_tile(int style, int base, int shift);
       int near_bin;
       int far_bin;
       int near_share;
       int single;
       int depth;
-      int age;
+      int spread;
+      int pick;
+      int spread_bin [6];
+      int spread_weight [6];
       logic [63:0] camera;
       logic [63:0] old;
       near_bin = random_range(0, 6);
       far_bin = random_range(near_bin + 2, 15);
       near_share = random_range(10, 90);
       single = random_range(0, 65535);
+      spread = random_range(2, 6);
+      for (int b = 0; b < spread; b++) begin
+        spread_bin[b] = random_range(0, 15);
+        spread_weight[b] = random_range(1, 100);
+      end
       for (int n = 0; n < TILE_PIXELS; n++) begin
         case (style)
           1: depth = chance(50) ? 0 : 65535;
           2: depth = single;
           3: depth = random_range(0, 65535);
+          5: begin
+            pick = random_range(0, spread - 1);
+            if (!chance(spread_weight[pick]))
+              pick = 0;
+            depth = depth_in_bin(spread_bin[pick], base, shift);
+          end
+          6: depth = depth_in_bin(random_range(12, 15), base, shift);
           default:
             if (chance(4))
               depth = (base > 0) ? random_range(0, base - 1) : 0;
@@ -1283,8 +1302,7 @@ module tapiolite_tb;
       end
     endfunction
 
-    // Stimulus: mesh records and window fills
-
+    // Mesh records and window fills
     function logic [31:0] corner_word(real u, real v);
       int iu;
       int iv;
@@ -1358,9 +1376,6 @@ module tapiolite_tb;
     function mesh_shape_t magnified_shape();
       return random_shape(random_real(0.35, 0.97), random_real(0.0, 6.2832), chance(30), 0);
     endfunction
-
-    // Window contents: present share of the foreground (percent, or -1 for a
-    // straight foreground edge), and the background age range
 
     function window_style_t default_window();
       window_style_t style;
@@ -1542,7 +1557,7 @@ module tapiolite_tb;
 
   function automatic void push_decomp_tiles(int count, int base, int shift);
     for (int t = 0; t < count; t++)
-      push_decomp_tile(0, base, shift);
+      push_decomp_tile(chance(50) ? 0 : random_range(5, 6), base, shift);
     cam_limit += count * TILE_PIXELS;
   endfunction
 
@@ -1643,7 +1658,7 @@ module tapiolite_tb;
       end
       if (epoch != core_epoch)
         return;
-      push_decomp_tile(random_range(0, 4) == 0 ? random_range(1, 4) : 0, base, shift);
+      push_decomp_tile(random_range(0, 6), base, shift);
       cam_limit += TILE_PIXELS;
       if (mode == 3) begin
         fork
@@ -1870,6 +1885,10 @@ module tapiolite_tb;
         extreme_decomp_tile(3, 0, 12, 4);
         extreme_decomp_tile(6, 20000, 8, 4);
         extreme_decomp_tile(2, 65535, 0, 3);
+        extreme_decomp_tile(3, 0, 11, 6);
+        extreme_decomp_tile(2, 500, 10, 5);
+        extreme_decomp_tile(5, 0, 12, 5);
+        extreme_decomp_tile(1, 0, 12, 6);
       end
       begin
         style = default_window();
@@ -2037,7 +2056,7 @@ module tapiolite_tb;
     warp_pushed = 0;
     while (epoch == core_epoch && (decomp_pushed < decomp_tiles_wanted || warp_pushed < warp_tiles_wanted)) begin
       if (decomp_pushed < decomp_tiles_wanted && cam_queue.size() < TILE_PIXELS) begin
-        push_decomp_tile(0, base, shift);
+        push_decomp_tile(random_range(0, 6), base, shift);
         cam_limit += TILE_PIXELS;
         decomp_pushed++;
       end
@@ -2086,6 +2105,14 @@ module tapiolite_tb;
     #(random_real(0.0, REG_PERIOD_NS));
   endtask
 
+  // Counter reads against the model while traffic runs
+  task automatic poll_counters(int count);
+    longint end_cycle;
+    end_cycle = cycle + count;
+    while (cycle < end_cycle)
+      reg_check(chance(50) ? ADDR_WARP_TILES : ADDR_DECOMP_TILES);
+  endtask
+
   task automatic test_reset_core();
     logic [31:0] value;
     logic [31:0] written;
@@ -2094,15 +2121,21 @@ module tapiolite_tb;
     bit aborted;
     bit reset_seen;
     int scenario;
+    int position;
+    int waited;
+    int held;
+    int fill_waits_reached;
+    fill_waits_reached = 0;
     power_on_reset();
     set_gaps(30);
     layer_stall = 20;
     pix_stall = 20;
-    for (int n = 0; n < 12; n++) begin
-      start_traffic(3, 2);
+    for (int n = 0; n < 20; n++) begin
+      start_traffic(3, (n % 5 == 4) ? 3 : 2);
       reg_write(ADDR_AGE_LIMIT, 32'd77);
-      wait_cycles(random_range(200, 900));
-      scenario = n % 4;
+      poll_counters(random_range(200, 900));
+      scenario = n % 5;
+      position = 2 * (n / 5) + scenario - 1;
       case (scenario)
         // mid-traffic, then an access in the first reg_clk cycle after the reset ends
         0: begin
@@ -2116,7 +2149,7 @@ module tapiolite_tb;
           fork
             reg_access(1'b1, ADDR_FILL_COLOR, written, value, start, finish, aborted, reset_seen);
             begin
-              wait_reg_cycles_after_request(n / 4 * 3 % 10);
+              wait_reg_cycles_after_request(position);
               core_reset_pulse(RESET_MIN_NS);
             end
           join
@@ -2129,17 +2162,17 @@ module tapiolite_tb;
           fork
             reg_access(1'b0, ADDR_AGE_LIMIT, 32'h0, value, start, finish, aborted, reset_seen);
             begin
-              wait_reg_cycles_after_request(n / 4 * 3 % 10 + 1);
+              wait_reg_cycles_after_request(position);
               core_reset_pulse(RESET_MIN_NS + random_real(0.0, 20.0));
             end
           join
           if (value != 32'd77 && value != 32'd0)
-            report_error($sformatf("read across a core reset returned %h, expected 4d or 0", value));
+            report_error($sformatf("read across a core reset returned %0d, expected 77 or 0", value));
           reg_expect(ADDR_AGE_LIMIT, 32'd32);
         end
         // an access that starts while the core is in reset waits for its end;
         // it starts once the register port has had three cycles to learn of the reset
-        default: begin
+        3: begin
           fork
             core_reset_pulse(RESET_MIN_NS + random_real(5.0, 40.0));
             begin
@@ -2148,10 +2181,33 @@ module tapiolite_tb;
             end
           join
         end
+        // while a next fill's first beat waits in the block for the last read:
+        // pix_ready falls after a tile's pair 117, so with the ten output slots
+        // full the tile's last read is next to issue and cannot
+        default: begin
+          pix_stall = 0;
+          pix_stall_after = (pix_moved / TILE_PAIRS + ((pix_moved % TILE_PAIRS > 100) ? 1 : 0)) * TILE_PAIRS + 117;
+          pix_stall_length = 100;
+          pix_stall_end_pair = 0;
+          waited = 0;
+          held = 0;
+          while (held < 3 && waited < 3000) begin
+            @(negedge clk);
+            waited++;
+            held = (fill_moved % FILL_BEATS == 1 && !fill_ready) ? held + 1 : 0;
+          end
+          if (held >= 3)
+            fill_waits_reached++;
+          #(random_real(0.0, 10.0));
+          core_reset_pulse(RESET_MIN_NS);
+          pix_stall_after = -1;
+          pix_stall = 20;
+        end
       endcase
       if (cam_moved != 0 || fill_moved != 0 || layer_moved != 0 || pix_moved != 0)
         report_error("beats counted for the new epoch before traffic restarted");
     end
+    $display("resets with a fill beat waiting for the last read: %0d of 4", fill_waits_reached);
     start_traffic(2, 2);
     wait_cycles(200);
     drain(6000);
@@ -2160,7 +2216,6 @@ module tapiolite_tb;
     check_idle_end();
   endtask
 
-  // A reset of reg_rst_n alone; the host is reset with it and drops reg_req
   // A reset of reg_rst_n alone; a host reset with it drops reg_req, one that
   // is not keeps its request up through the reset
   task automatic reg_reset_pulse(realtime length, bit keep_request);
