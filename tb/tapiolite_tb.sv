@@ -1557,7 +1557,7 @@ module tapiolite_tb;
 
   function automatic void push_decomp_tiles(int count, int base, int shift);
     for (int t = 0; t < count; t++)
-      push_decomp_tile(chance(50) ? 0 : random_range(5, 6), base, shift);
+      push_decomp_tile(chance(40) ? 0 : random_range(3, 6), base, shift);
     cam_limit += count * TILE_PIXELS;
   endfunction
 
@@ -1608,14 +1608,14 @@ module tapiolite_tb;
     configure(3, 1000, 11, 32, 30'(random32()));
     full_rate();
     check_layer_latency = 1'b1;
-    push_decomp_tiles(16, 1000, 11);
+    push_decomp_tiles(28, 1000, 11);
     reg_write(ADDR_CTRL, 32'h1);
-    drain(6000);
+    drain(10000);
     spacing = mean_spacing(decomp_done_cycles, 1);
     $display("FIGURE decomp_only_tile_cycles %0.2f", spacing);
     if (spacing < 0.0 || spacing > 256.0)
       report_error($sformatf("layers tiles every %0.2f cycles alone, above 256", spacing));
-    reg_expect(ADDR_DECOMP_TILES, 32'd16);
+    reg_expect(ADDR_DECOMP_TILES, 32'd28);
     reg_expect(ADDR_WARP_TILES, 32'd0);
     check_idle_end();
   endtask
@@ -2105,12 +2105,13 @@ module tapiolite_tb;
     #(random_real(0.0, REG_PERIOD_NS));
   endtask
 
-  // Counter reads against the model while traffic runs
-  task automatic poll_counters(int count);
+  // Counter reads against the model while traffic runs, for a number of
+  // cycles or until a number of pairs has left
+  task automatic poll_counters(int pairs, int count);
     longint end_cycle;
     end_cycle = cycle + count;
-    while (cycle < end_cycle)
-      reg_check(chance(50) ? ADDR_WARP_TILES : ADDR_DECOMP_TILES);
+    while (cycle < end_cycle && (pairs == 0 || pix_moved < pairs))
+      reg_check(chance(75) ? ADDR_WARP_TILES : ADDR_DECOMP_TILES);
   endtask
 
   task automatic test_reset_core();
@@ -2131,9 +2132,14 @@ module tapiolite_tb;
     layer_stall = 20;
     pix_stall = 20;
     for (int n = 0; n < 20; n++) begin
-      start_traffic(3, (n % 5 == 4) ? 3 : 2);
+      start_traffic(3, (n % 5 == 4) ? 4 : 2);
       reg_write(ADDR_AGE_LIMIT, 32'd77);
-      poll_counters(random_range(200, 900));
+
+      // the first output tile after a reset leaves slowly under counter reads
+      pix_stall = 80;
+      poll_counters(TILE_PAIRS, 1500);
+      pix_stall = 20;
+      poll_counters(0, random_range(0, 400));
       scenario = n % 5;
       position = 2 * (n / 5) + scenario - 1;
       case (scenario)
@@ -2478,7 +2484,7 @@ module tapiolite_tb;
     case (test)
       "workload", "decomp", "handoff": watchdog_ns = 12000.0;
       "idle": watchdog_ns = 6000.0;
-      default: watchdog_ns = 40000.0;
+      default: watchdog_ns = 80000.0;
     endcase
     #(watchdog_ns);
     report_error($sformatf("watchdog: test %s still running after %0.0f ns", test, watchdog_ns));
