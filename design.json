@@ -70,6 +70,7 @@
    "+test=decomp",
    "+test=idle",
    "+test=stress +seed=1",
+   "+test=stress +seed=2",
    "+test=window",
    "+test=extremes",
    "+test=registers",

@@ -243,8 +243,9 @@ Throughput
 ~~~~~~~~~~
 
 With every valid held at 1 and ``layer_ready`` at 1, a layers tile leaves
-every 256 cycles after the first tile. A tile's first layers beat leaves at
-most 20 cycles after its last camera beat has moved.
+every 256 cycles after the first tile. With ``layer_ready`` at 1, a
+tile's first layers beat leaves at most 20 cycles after its last camera
+beat has moved.
 
 Warp
 ----
