@@ -2295,6 +2295,25 @@ module tapiolite_tb;
     reg_check(ADDR_DECOMP_TILES);
     reg_check(ADDR_WARP_TILES);
     check_idle_end();
+
+    // scan mode: rst_n reaches the port gates directly, not through the
+    // synchronizer. The pulse stays between two edges, so no flop is reset.
+    scan_mode = 1'b1;
+    wait_cycles(3);
+    off_edges();
+    if (mesh_ready !== 1'b1)
+      report_error("mesh_ready is not 1 in scan mode with rst_n high");
+    rst_n = 1'b0;
+    #0.002;
+    if (mesh_ready !== 1'b0)
+      report_error("in scan mode rst_n does not reset the core directly");
+    rst_n = 1'b1;
+    #0.002;
+    if (mesh_ready !== 1'b1)
+      report_error("in scan mode the core reset does not follow rst_n");
+    wait_cycles(3);
+    scan_mode = 1'b0;
+    wait_cycles(3);
   endtask
 
   task automatic both_reset_pulse(realtime length);
