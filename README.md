@@ -21,7 +21,7 @@ in the north-west corner under the camera and layer pins.
 The full-size RTL passes its testbench, and placed timing at SS is within
 5% of the period. The design is not signed off: the clock tree, scan,
 routing and the sign-off run are not built yet. Figures below come from
-commit 04abf01 (RTL and testbench) and the runs named.
+the RTL of commit 04328c5, which has not changed since, and the runs named.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -43,12 +43,15 @@ commit 04abf01 (RTL and testbench) and the runs named.
 | layers tile throughput | 256 cycles | 256 cycles | testbench `workload` |
 | cells | about 50,000 | 68,660 at synthesis (`LANES` = 2) | `make synth` |
 
-Sign-off's source checks pass: lock, design, the testbench's eleven runs
-(commit ca07dd2), coverage (100% of lines, 99.6% of branches; the one
-branch left is the scan bypass of the core reset synchronizer), and mutants
-(commit f20a946) (26 of 30 caught overall, 18 of 20 in
-control logic, against bars of 85% and 70%). Six mutants survive and are
-listed in the mutants report of `make ci`; each needs a better test.
+Sign-off's source checks pass at commit 345f7ed: lock, design, the
+testbench's twelve runs (16 of 16 items), coverage (100% of lines, 99.6% of
+branches; the one branch left is the scan bypass of the core reset
+synchronizer), and mutants (28 of 30 caught overall, 18 of 20 in control
+logic, against bars of 85% and 70%). Four mutants survive: two lost resets
+(the output queue's tile counter and the fill writer's input valid), which
+no run from the bench's start states exposes, and two in the two-means
+divider and the cumulative histogram, which need tiles whose split lands
+exactly on those terms. Each still needs a better test.
 Open items stand in [signoff/pending](signoff/pending) with their figures.
 
 ## Layout of the repository
