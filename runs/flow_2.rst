@@ -17,5 +17,5 @@ The flow checks on this database then failed in two ways.
   inside ``with_output_to_variable``, where the file name's variable was not
   visible, and the error was swallowed. The check then reported 774 inputs
   without an input delay in ``check_setup``. The checks now run each
-  captured command through a helper that adds any error to the captured
+  captured command through a procedure that adds any error to the captured
   text, so a command that cannot run fails the check.

@@ -1484,7 +1484,7 @@ module tapiolite_tb;
     push_warp_tile(magnified_shape(), magnified_shape(), default_window());
   endfunction
 
-  // Sequencing helpers
+  // Sequencing tasks
   task automatic wait_cycles(int count);
     repeat (count)
       @(negedge clk);
