@@ -1,7 +1,8 @@
 # tapiolite flow
 
 SHELL := /bin/bash
-BUILD := build/flow
+BUILD ?= build/flow
+export FLOW_BUILD := $(BUILD)
 OPENROAD := openroad -no_init -no_splash -exit
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 export RTL_FILES

@@ -3,8 +3,15 @@
 # Design and kit
 set design tapiolite
 set lanes 2
+# A second build (another outline or RTL) can run beside the main one.
 set build_dir build/flow
+if {[info exists ::env(FLOW_BUILD)]} {
+  set build_dir $::env(FLOW_BUILD)
+}
 set thread_count 8
+if {[info exists ::env(FLOW_THREADS)]} {
+  set thread_count $::env(FLOW_THREADS)
+}
 
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform_dir/lib/NLDM
