@@ -1302,6 +1302,43 @@ module tapiolite_tb;
       end
     endfunction
 
+    // A tile of given bin counts in random order, ending on a pixel of last_bin
+    function void histogram_tile(int counts [16], int last_bin, int base, int shift);
+      int depths [TILE_PIXELS];
+      int filled;
+      int other;
+      int depth;
+      logic [63:0] camera;
+      filled = 0;
+      for (int b = 0; b < 16; b++)
+        for (int c = 0; c < counts[b]; c++) begin
+          depths[filled] = depth_in_bin(b, base, shift);
+          filled++;
+        end
+
+      for (int n = TILE_PIXELS - 1; n > 0; n--) begin
+        other = random_range(0, n);
+        depth = depths[n];
+        depths[n] = depths[other];
+        depths[other] = depth;
+      end
+
+      for (int n = 0; n < TILE_PIXELS; n++)
+        if (depth_bin(depths[n], base, shift) == last_bin) begin
+          depth = depths[n];
+          depths[n] = depths[TILE_PIXELS - 1];
+          depths[TILE_PIXELS - 1] = depth;
+          break;
+        end
+
+      for (int n = 0; n < TILE_PIXELS; n++) begin
+        camera = random64();
+        camera[45:30] = depths[n][15:0];
+        camera_beats.push_back(camera);
+        old_beats.push_back(random64());
+      end
+    endfunction
+
     // Mesh records and window fills
     function logic [31:0] corner_word(real u, real v);
       int iu;
@@ -1460,6 +1497,15 @@ module tapiolite_tb;
       bg_queue.push_back(stim.old_beats.pop_front());
   endfunction
 
+  function automatic void push_histogram_tile(int counts [16], int last_bin, int base, int shift);
+    stim.histogram_tile(counts, last_bin, base, shift);
+    while (stim.camera_beats.size() > 0)
+      cam_queue.push_back(stim.camera_beats.pop_front());
+    while (stim.old_beats.size() > 0)
+      bg_queue.push_back(stim.old_beats.pop_front());
+    cam_limit += TILE_PIXELS;
+  endfunction
+
   function automatic void push_warp_tile(mesh_shape_t foreground, mesh_shape_t background, window_style_t style);
     stim.warp_tile(foreground, background, style);
     while (stim.mesh_beats.size() > 0)
@@ -1575,6 +1621,21 @@ module tapiolite_tb;
     return real'(cycles[n - 1] - cycles[skip]) / real'(n - 1 - skip);
   endfunction
 
+  // Split edges that random tiles seldom reach. In the first four a few
+  // pixels just past bin 7 form the far cluster, whose centroid sets the
+  // second split. In the last three the second split is at bin 10 and the
+  // tile ends on a pixel beyond it.
+  function automatic int push_split_edge_tiles(int base, int shift);
+    push_histogram_tile('{36, 0, 0, 0, 0, 3, 0, 211, 6, 0, 0, 0, 0, 0, 0, 0}, 0, base, shift);
+    push_histogram_tile('{87, 0, 0, 0, 0, 0, 168, 0, 1, 0, 0, 0, 0, 0, 0, 0}, 6, base, shift);
+    push_histogram_tile('{0, 0, 60, 0, 0, 0, 0, 191, 5, 0, 0, 0, 0, 0, 0, 0}, 7, base, shift);
+    push_histogram_tile('{0, 0, 0, 0, 88, 0, 0, 164, 4, 0, 0, 0, 0, 0, 0, 0}, 8, base, shift);
+    push_histogram_tile('{0, 0, 0, 0, 0, 0, 0, 255, 0, 0, 0, 0, 0, 0, 1, 0}, 14, base, shift);
+    push_histogram_tile('{0, 0, 0, 0, 0, 0, 0, 1, 0, 0, 0, 0, 0, 255, 0, 0}, 13, base, shift);
+    push_histogram_tile('{0, 0, 0, 0, 0, 25, 0, 230, 0, 0, 0, 0, 0, 0, 1, 0}, 14, base, shift);
+    return 7;
+  endfunction
+
   // Tests
   task automatic test_workload();
     real warp_spacing;
@@ -1604,18 +1665,20 @@ module tapiolite_tb;
 
   task automatic test_decomp();
     real spacing;
+    int tiles;
     power_on_reset();
     configure(3, 1000, 11, 32, 30'(random32()));
     full_rate();
     check_layer_latency = 1'b1;
     push_decomp_tiles(28, 1000, 11);
+    tiles = 28 + push_split_edge_tiles(1000, 11);
     reg_write(ADDR_CTRL, 32'h1);
     drain(10000);
     spacing = mean_spacing(decomp_done_cycles, 1);
     $display("FIGURE decomp_only_tile_cycles %0.2f", spacing);
     if (spacing < 0.0 || spacing > 256.0)
       report_error($sformatf("layers tiles every %0.2f cycles alone, above 256", spacing));
-    reg_expect(ADDR_DECOMP_TILES, 32'd28);
+    reg_expect(ADDR_DECOMP_TILES, 32'(tiles));
     reg_expect(ADDR_WARP_TILES, 32'd0);
     check_idle_end();
   endtask
