@@ -112,9 +112,16 @@ the port handshakes, but a reset falling at a random point in the cycle can
 then drop a ready or valid too late for the partner's setup time, and the
 partner's flops may disagree about whether a beat moved. With the assertion
 synchronized, the AND gates on every ``*_valid``, ``*_ready`` and
-``reg_ack`` output are driven from the synchronizer flop and timed as
-ordinary paths. The AND still matters: it drops a port one cycle before the
+``reg_ack`` output are driven from the synchronizer and timed as ordinary
+paths. The AND still matters because it drops a port one cycle before the
 port's own flop has been cleared by the synchronous reset.
+
+Each synchronizer has two second-stage flops that sample the same first
+stage, so they agree in every cycle. One drives the reset tree and the
+other only the port gates of its domain. A shared flop would put the
+buffer tree of every synchronous reset in the domain into the output
+budget of each port. The two flops are kept apart in synthesis, which
+would otherwise merge them.
 
 Every other flop is reset synchronously or not at all, so every flop but
 the synchronizers can become an SDFH scan flop, which has no reset pin. A
@@ -262,10 +269,11 @@ Pipeline from the window read
    * - edge
      - stage
    * - E0
-     - bank address sampled (window read)
+     - bank address sampled (window read), offsets and parity decoded
+       into one-hot row and column selects
    * - E1
-     - bank data, parity swap, 9:1 quad select, presence and age,
-       absent-texel substitution
+     - bank data, 9:1 quad select by the registered selects, presence
+       and age, absent-texel substitution
    * - E2, E3
      - horizontal interpolation: multiply, then add and round
    * - E4, E5
@@ -278,6 +286,17 @@ Pipeline from the window read
 A pair is at the port 7 cycles after its window read, against the
 specification's limit of 9. With one shared lane it is 8.
 
+The select stage has the deepest logic in the lanes. Decoding the offsets
+there as well put a compare and two levels of select buffers ahead of the
+9:1 select, and that path set the block's slack at placement. The decode
+therefore runs at E0, from the registered sideband, in the cycle in which
+the banks are read, and costs no cycle. E1 is left with the AND-OR of bank
+words and registered one-hot selects, then the substitution. Each column
+select is registered once per physical row, and each row select once for
+the left and once for the right texels, so every select flop drives a
+single 47-bit texel pick. The copies are kept flops, because synthesis
+would otherwise merge them.
+
 The output queue reserves a slot for each pair at issue. The credit loop R
 is 10 cycles: issue to read 1, read to port 7, port to transfer 1, and the
 registered transfer back to the next issue 1. The queue has exactly R slots
@@ -285,6 +304,17 @@ registered transfer back to the next issue 1. The queue has exactly R slots
 gave 398 cycles a tile, and eleven gave latencies of 10 cycles after a
 stall. With one lane R is 11 at one pair every two cycles, and the same ten
 slots suffice.
+
+Register file
+-------------
+
+The register file sits on ``clk`` behind the request synchronizer. The
+two 32-bit tile counters (``DECOMP_TILES`` and ``WARP_TILES``) are split
+at bit 8. A carry flag is registered with each counter and is 1 exactly
+while its low byte is 255, so the upper 24 bits step on the same tile as
+a full 32-bit increment would. A read sees the exact count in every cycle,
+and the longest carry chain starts at a flop and spans 24 bits instead of
+32.
 
 Clock gating, isolation and power
 ---------------------------------

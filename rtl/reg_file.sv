@@ -55,7 +55,9 @@ module reg_file (
   logic [1:0]  status_set;
   logic [1:0]  status;
   logic [31:0] decomp_tiles;
+  logic        decomp_tiles_carry;
   logic [31:0] warp_tiles;
+  logic        warp_tiles_carry;
   logic [31:0] read_value;
   logic        ctrl_clk;
   logic        blend_clk;
@@ -197,6 +199,9 @@ module reg_file (
   end
 
   // tile counters
+  // Each counter is split at bit 8. The carry flag is set exactly while the low
+  // byte is 255, so the upper 24 bits step in the same cycle as a full 32-bit
+  // increment would, but their carry starts at a flop instead of eight bits down.
   clock_gate u_decomp_tiles_gate (
     .clk(clk),
     .enable(decomp_tile_done || rst),
@@ -205,10 +210,15 @@ module reg_file (
   );
 
   always_ff @(posedge decomp_tiles_clk) begin
-    if (rst)
+    if (rst) begin
       decomp_tiles <= 32'd0;
-    else
-      decomp_tiles <= decomp_tiles + 32'd1;
+      decomp_tiles_carry <= 1'b0;
+    end else begin
+      decomp_tiles[7:0] <= decomp_tiles[7:0] + 8'd1;
+      decomp_tiles_carry <= decomp_tiles[7:0] == 8'd254;
+      if (decomp_tiles_carry)
+        decomp_tiles[31:8] <= decomp_tiles[31:8] + 24'd1;
+    end
   end
 
   clock_gate u_warp_tiles_gate (
@@ -219,10 +229,15 @@ module reg_file (
   );
 
   always_ff @(posedge warp_tiles_clk) begin
-    if (rst)
+    if (rst) begin
       warp_tiles <= 32'd0;
-    else
-      warp_tiles <= warp_tiles + 32'd1;
+      warp_tiles_carry <= 1'b0;
+    end else begin
+      warp_tiles[7:0] <= warp_tiles[7:0] + 8'd1;
+      warp_tiles_carry <= warp_tiles[7:0] == 8'd254;
+      if (warp_tiles_carry)
+        warp_tiles[31:8] <= warp_tiles[31:8] + 24'd1;
+    end
   end
 
   // read data

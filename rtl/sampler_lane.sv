@@ -1,9 +1,9 @@
 // A sampler lane filters one layer's pixel pair out of the 4 x 4 texel window that its
-// four banks return. The bank words are placed by the window origin's parity, each pixel's
-// four texels are picked by its offsets, and texels without their present bit take the
+// four banks return. Each pixel's offsets and the window origin's parity are decoded into
+// one-hot row and column selects while the banks are read, so the select stage only ANDs
+// bank words with registered selects, and texels without their present bit take the
 // nearest texel's value. The bilinear filter then runs as a multiply stage and an add
-// stage in each direction. The nearest texel's present bit and whether its age is over
-// the limit travel alongside.
+// stage in each direction, with the nearest texel's present bit and stale flag alongside.
 module sampler_lane (
   input  logic          clk,
   input  logic          rst,
@@ -70,9 +70,8 @@ module sampler_lane (
   assign out_valid = valid[5];
 
   // E0 sideband
-  logic        clk_0;
-  logic        layer_0;
-  logic [33:0] side_0;
+  logic clk_0;
+  logic layer_0;
 
   clock_gate u_gate_0 (
     .clk        (clk),
@@ -83,7 +82,6 @@ module sampler_lane (
 
   always_ff @(posedge clk_0) begin
     layer_0 <= read_layer;
-    side_0 <= side;
   end
 
   assign rdata_layer = layer_0;
@@ -117,6 +115,10 @@ module sampler_lane (
     end
   endfunction
 
+  function automatic logic [3:0] decode(input logic [1:0] position);
+    decode = 4'b0001 << position;
+  endfunction
+
   // E1 select, nearest texel and substitution
   logic                  clk_1;
   logic                  layer_1;
@@ -136,16 +138,16 @@ module sampler_lane (
   logic [1:0][3:0][45:0] corner_next;
   logic [1:0]            present_next;
   logic [1:0][7:0]       age_next;
-  logic [1:0][5:0]       fx_next;
-  logic [1:0][5:0]       fy_next;
+  logic [1:0][5:0]       fx_0;
+  logic [1:0][5:0]       fy_0;
 
   always_ff @(posedge clk_1) begin
     layer_1 <= layer_0;
     corner_1 <= corner_next;
     present_1 <= present_next;
     age_1 <= age_next;
-    fx_1 <= fx_next;
-    fy_1 <= fy_next;
+    fx_1 <= fx_0;
+    fy_1 <= fy_0;
   end
 
   for (genvar pixel = 0; pixel < 2; pixel++) begin : select_pixel
@@ -158,46 +160,67 @@ module sampler_lane (
     logic [1:0] dx_nearest;
     logic [1:0] dy_nearest;
 
-    assign dx = side_0[16 * pixel + 2 +: 2];
-    assign dy = side_0[16 * pixel + 4 +: 2];
-    assign fx = side_0[16 * pixel + 6 +: 6];
-    assign fy = side_0[16 * pixel + 12 +: 6];
+    assign dx = side[16 * pixel + 2 +: 2];
+    assign dy = side[16 * pixel + 4 +: 2];
+    assign fx = side[16 * pixel + 6 +: 6];
+    assign fy = side[16 * pixel + 12 +: 6];
     assign dx_right = dx + 2'd1;
     assign dy_bottom = dy + 2'd1;
     assign dx_nearest = dx + {1'b0, fx[5]};
     assign dy_nearest = dy + {1'b0, fy[5]};
 
     // window position to physical row and column
-    logic [1:0] left_column;
-    logic [1:0] right_column;
-    logic [1:0] nearest_column;
-    logic [1:0] top_row;
-    logic [1:0] bottom_row;
-    logic [1:0] nearest_row;
+    logic [3:0] left_decode;
+    logic [3:0] right_decode;
+    logic [3:0] nearest_column_decode;
+    logic [3:0] top_decode;
+    logic [3:0] bottom_decode;
+    logic [3:0] nearest_row_decode;
+    logic [3:0] nearest_corner_decode;
 
-    assign left_column = {side_0[0] ^ dx[1], dx[0]};
-    assign right_column = {side_0[0] ^ dx_right[1], dx_right[0]};
-    assign nearest_column = {side_0[0] ^ dx_nearest[1], dx_nearest[0]};
-    assign top_row = {side_0[1] ^ dy[1], dy[0]};
-    assign bottom_row = {side_0[1] ^ dy_bottom[1], dy_bottom[0]};
-    assign nearest_row = {side_0[1] ^ dy_nearest[1], dy_nearest[0]};
+    assign left_decode = decode({side[0] ^ dx[1], dx[0]});
+    assign right_decode = decode({side[0] ^ dx_right[1], dx_right[0]});
+    assign nearest_column_decode = decode({side[0] ^ dx_nearest[1], dx_nearest[0]});
+    assign top_decode = decode({side[1] ^ dy[1], dy[0]});
+    assign bottom_decode = decode({side[1] ^ dy_bottom[1], dy_bottom[0]});
+    assign nearest_row_decode = decode({side[1] ^ dy_nearest[1], dy_nearest[0]});
+    assign nearest_corner_decode = decode({fy[5], fx[5]});
 
-    logic [3:0] left_select;
-    logic [3:0] right_select;
-    logic [3:0] nearest_column_select;
-    logic [3:0] top_select;
-    logic [3:0] bottom_select;
-    logic [3:0] nearest_row_select;
-    logic [3:0] nearest_corner_select;
+    // E0 one-hot selects
+    logic [3:0][3:0] left_select;
+    logic [3:0][3:0] right_select;
+    logic [1:0][3:0] top_select;
+    logic [1:0][3:0] bottom_select;
+    logic [3:0]      nearest_column_select;
+    logic [3:0]      nearest_row_select;
+    logic [3:0]      nearest_corner_select;
 
-    for (genvar i = 0; i < 4; i++) begin : decode
-      assign left_select[i] = left_column == 2'(i);
-      assign right_select[i] = right_column == 2'(i);
-      assign nearest_column_select[i] = nearest_column == 2'(i);
-      assign top_select[i] = top_row == 2'(i);
-      assign bottom_select[i] = bottom_row == 2'(i);
-      assign nearest_row_select[i] = nearest_row == 2'(i);
-      assign nearest_corner_select[i] = {fy[5], fx[5]} == 2'(i);
+    always_ff @(posedge clk_0) begin
+      nearest_column_select <= nearest_column_decode;
+      nearest_row_select <= nearest_row_decode;
+      nearest_corner_select <= nearest_corner_decode;
+      fx_0[pixel] <= fx;
+      fy_0[pixel] <= fy;
+    end
+
+    // The column selects are copied once per physical row and the row selects
+    // once for the left and once for the right texels, so that each select flop
+    // drives one 47-bit texel pick.
+    // The copies are kept flops, or synthesis merges them into one wide fanout.
+    for (genvar row = 0; row < 4; row++) begin : column_select_copy
+      (* keep *)
+      always_ff @(posedge clk_0) begin
+        left_select[row] <= left_decode;
+        right_select[row] <= right_decode;
+      end
+    end
+
+    for (genvar copy = 0; copy < 2; copy++) begin : row_select_copy
+      (* keep *)
+      always_ff @(posedge clk_0) begin
+        top_select[copy] <= top_decode;
+        bottom_select[copy] <= bottom_decode;
+      end
     end
 
     // column select in every physical row
@@ -206,18 +229,18 @@ module sampler_lane (
     logic [3:0][7:0]  nearest_column_age;
 
     for (genvar row = 0; row < 4; row++) begin : column_select
-      assign left_sample[row] = pick_sample(left_select, bank_sample[row]);
-      assign right_sample[row] = pick_sample(right_select, bank_sample[row]);
+      assign left_sample[row] = pick_sample(left_select[row], bank_sample[row]);
+      assign right_sample[row] = pick_sample(right_select[row], bank_sample[row]);
       assign nearest_column_age[row] = pick_age(nearest_column_select, bank_age[row]);
     end
 
     // row select into T00, T10, T01, T11
     logic [3:0][46:0] corner;
 
-    assign corner[0] = pick_sample(top_select, left_sample);
-    assign corner[1] = pick_sample(top_select, right_sample);
-    assign corner[2] = pick_sample(bottom_select, left_sample);
-    assign corner[3] = pick_sample(bottom_select, right_sample);
+    assign corner[0] = pick_sample(top_select[0], left_sample);
+    assign corner[1] = pick_sample(top_select[1], right_sample);
+    assign corner[2] = pick_sample(bottom_select[0], left_sample);
+    assign corner[3] = pick_sample(bottom_select[1], right_sample);
 
     // nearest texel
     logic [46:0] nearest;
@@ -233,8 +256,6 @@ module sampler_lane (
 
     assign present_next[pixel] = nearest[46];
     assign age_next[pixel] = nearest_age;
-    assign fx_next[pixel] = fx;
-    assign fy_next[pixel] = fy;
   end
 
   // E2 horizontal multiply

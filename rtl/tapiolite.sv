@@ -50,6 +50,8 @@ module tapiolite #(
 
   logic        rst;
   logic        reg_rst;
+  logic        port_rst;
+  logic        reg_port_rst;
 
   logic        reg_ack_q;
   logic        req_level;
@@ -84,14 +86,16 @@ module tapiolite #(
     .clk(clk),
     .rst_n_in(rst_n),
     .scan_mode(scan_mode),
-    .rst(rst)
+    .rst(rst),
+    .port_rst(port_rst)
   );
 
   reset_sync u_rst_reg (
     .clk(reg_clk),
     .rst_n_in(reg_rst_n),
     .scan_mode(scan_mode),
-    .rst(reg_rst)
+    .rst(reg_rst),
+    .port_rst(reg_port_rst)
   );
 
   // register port
@@ -186,13 +190,14 @@ module tapiolite #(
 
   // Each handshake output is gated by its domain's reset one gate after the
   // flop, so a port stops offering or accepting as soon as the reset asserts.
-  assign cam_ready = cam_ready_q && !rst;
-  assign bg_ready = bg_ready_q && !rst;
-  assign layer_valid = layer_valid_q && !rst;
-  assign fill_ready = fill_ready_q && !rst;
-  assign mesh_ready = mesh_ready_q && !rst;
-  assign pix_valid = pix_valid_q && !rst;
-  assign reg_ack = reg_ack_q && !reg_rst;
+  // The gates take the synchronizer's port copy, not the reset tree.
+  assign cam_ready = cam_ready_q && !port_rst;
+  assign bg_ready = bg_ready_q && !port_rst;
+  assign layer_valid = layer_valid_q && !port_rst;
+  assign fill_ready = fill_ready_q && !port_rst;
+  assign mesh_ready = mesh_ready_q && !port_rst;
+  assign pix_valid = pix_valid_q && !port_rst;
+  assign reg_ack = reg_ack_q && !reg_port_rst;
 
   // scan chains are stitched after synthesis
   assign scan_out = 16'd0;
