@@ -588,4 +588,13 @@ Scan
 In functional mode ``scan_en`` and ``scan_mode`` are 0. In scan shift both
 are 1, both clocks run at 10 ns, every clock gate is open, and ``rst_n`` and
 ``reg_rst_n`` drive the resets directly, bypassing their synchronizers.
-Until scan insertion ``scan_out`` is 0.
+
+``scan_mode`` alone selects the bypass. With ``scan_mode`` at 1 and
+``scan_en`` at 0 (scan capture), a low ``rst_n`` or ``reg_rst_n`` resets its
+domain at the next edge of its clock, and the port gates of that domain
+follow the pin with no synchronizer delay.
+
+Each of the 16 scan chains runs from ``scan_in[k]`` to ``scan_out[k]``.
+Chains 0 to 14 hold the ``clk`` flops and chain 15 the ``reg_clk`` flops.
+Every flop is scanned except the three flops of each reset synchronizer. The
+scan flop has only an inverted output, so each link of a chain inverts.

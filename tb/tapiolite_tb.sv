@@ -763,7 +763,8 @@ module tapiolite_tb;
     layer_move = layer_valid && layer_ready;
     pix_move = pix_valid && pix_ready;
 
-    // Reset edges
+    // Reset edges. In scan mode rst_n gates the ports directly, so they may
+    // wake at the first edge after it rises.
     if (!rst_n) begin
       core_low_edges++;
       core_high_edges = 0;
@@ -771,7 +772,7 @@ module tapiolite_tb;
       core_high_edges++;
       core_low_edges = 0;
     end
-    quiet = checks_on && ((!rst_n && core_low_edges >= 3) || (rst_n && core_high_edges <= 2));
+    quiet = checks_on && ((!rst_n && core_low_edges >= 3) || (rst_n && core_high_edges <= 2 && !scan_mode));
 
     if (quiet && (cam_ready || bg_ready || fill_ready || mesh_ready || layer_valid || pix_valid))
       report_error($sformatf("a core stream offers or accepts a beat while the core is in reset (ready cam %b bg %b fill %b mesh %b, valid layer %b pix %b)",
@@ -1191,12 +1192,14 @@ module tapiolite_tb;
   } mesh_shape_t;
 
   // Window contents: present share of the foreground (percent, or -1 for a
-  // straight foreground edge), the background age range and a depth pattern
+  // straight foreground edge), the background age range, a depth pattern and
+  // the one depth of both layers in pattern 3
   typedef struct {
     int present_share;
     int age_low;
     int age_high;
     int depth_mode;
+    int depth_level;
   } window_style_t;
 
   class stimulus;
@@ -1420,6 +1423,7 @@ module tapiolite_tb;
       style.age_low = 0;
       style.age_high = 64;
       style.depth_mode = 0;
+      style.depth_level = 0;
       return style;
     endfunction
 
@@ -1437,6 +1441,7 @@ module tapiolite_tb;
         case (style.depth_mode)
           1: t[45:30] = 16'(random_range(1000, 1003));
           2: t[45:30] = chance(50) ? 16'd0 : 16'd65535;
+          3: t[45:30] = 16'(style.depth_level);
           default: t[45:30] = 16'(random_range(0, 40000));
         endcase
       end else begin
@@ -1445,6 +1450,7 @@ module tapiolite_tb;
         case (style.depth_mode)
           1: t[45:30] = 16'(random_range(1000, 1003));
           2: t[45:30] = chance(50) ? 16'd0 : 16'd65535;
+          3: t[45:30] = 16'(style.depth_level);
           default: t[45:30] = 16'(random_range(20000, 65535));
         endcase
       end
@@ -1973,6 +1979,17 @@ module tapiolite_tb;
         extreme_warp_tile(32, style, magnified_shape(), magnified_shape());
         style.depth_mode = 2;
         extreme_warp_tile(32, style, magnified_shape(), magnified_shape());
+
+        // Both layers at one depth make every composite a tie, so a depth
+        // filtered one too far in either lane changes the pixel. Bits 4 to 2
+        // of the two levels (100 and 101) give the first adder row of each
+        // depth multiplier mixed inputs.
+        style.depth_mode = 3;
+        style.present_share = 100;
+        style.depth_level = 16'h1010;
+        extreme_warp_tile(32, style, magnified_shape(), magnified_shape());
+        style.depth_level = 16'h1014;
+        extreme_warp_tile(32, style, magnified_shape(), magnified_shape());
         style.depth_mode = 0;
         style.present_share = 0;
         extreme_warp_tile(32, style, magnified_shape(), magnified_shape());
@@ -2108,6 +2125,19 @@ module tapiolite_tb;
     drain(4000);
     for (int a = 0; a < 10; a++)
       reg_check(8'(a));
+
+    // both counters past their low byte, read while they step
+    configure(2, 0, 12, 32, 30'(random32()));
+    full_rate();
+    fork
+      background_traffic(core_epoch, 256, 256, 0, 12);
+    join_none
+    poll_counters(pix_moved + 256 * TILE_PAIRS, 110000);
+    drain(4000);
+    if (decomp_base < 257 || warp_base < 257)
+      report_error($sformatf("only %0d layers and %0d output tiles left, too few to carry the counters", decomp_base, warp_base));
+    reg_expect(ADDR_DECOMP_TILES, 32'(decomp_base));
+    reg_expect(ADDR_WARP_TILES, 32'(warp_base));
     check_idle_end();
   endtask
 
@@ -2377,6 +2407,58 @@ module tapiolite_tb;
     wait_cycles(3);
     scan_mode = 1'b0;
     wait_cycles(3);
+
+    // Scan mode, core reset mid-traffic. The synchronizer has settled again
+    // before scan_mode falls, so only the direct path can have cleared the core.
+    start_traffic(3, 2);
+    wait_cycles(random_range(300, 700));
+    scan_mode = 1'b1;
+    wait_cycles(2);
+    core_reset_pulse(RESET_MIN_NS);
+    wait_cycles(4);
+    scan_mode = 1'b0;
+    for (int a = 0; a < 9; a++)
+      reg_expect(8'(a), register_reset_value(8'(a)));
+    start_traffic(2, 2);
+    wait_cycles(100);
+    drain(6000);
+    reg_expect(ADDR_DECOMP_TILES, 32'd2);
+    reg_expect(ADDR_WARP_TILES, 32'd2);
+    check_idle_end();
+
+    // Scan mode, register-side reset. A write raised and dropped inside the
+    // reset is ignored, and the host side settles before scan_mode falls.
+    previous = random32() & register_write_mask(ADDR_FILL_COLOR);
+    reg_write(ADDR_FILL_COLOR, previous);
+    written = ~previous & register_write_mask(ADDR_FILL_COLOR);
+    while (reg_busy)
+      @(negedge reg_clk);
+    reg_busy = 1'b1;
+    scan_mode = 1'b1;
+    @(negedge reg_clk);
+    off_edges();
+    reg_rst_n = 1'b0;
+    reg_side_resets++;
+    repeat (3)
+      @(negedge reg_clk);
+    reg_req <= 1'b1;
+    reg_we <= 1'b1;
+    reg_addr <= ADDR_FILL_COLOR;
+    reg_wdata <= written;
+    repeat (2)
+      @(negedge reg_clk);
+    reg_req <= 1'b0;
+    repeat (3)
+      @(negedge reg_clk);
+    off_edges();
+    reg_rst_n = 1'b1;
+    repeat (4)
+      @(negedge reg_clk);
+    scan_mode = 1'b0;
+    reg_busy = 1'b0;
+    wait_cycles(200);
+    reg_expect(ADDR_FILL_COLOR, previous);
+    reg_expect(ADDR_ID, ID_VALUE);
   endtask
 
   task automatic both_reset_pulse(realtime length);
@@ -2566,6 +2648,7 @@ module tapiolite_tb;
     case (test)
       "workload", "decomp", "handoff": watchdog_ns = 12000.0;
       "idle": watchdog_ns = 6000.0;
+      "registers": watchdog_ns = 150000.0;
       default: watchdog_ns = 80000.0;
     endcase
     #(watchdog_ns);
