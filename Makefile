@@ -10,7 +10,7 @@ export RTL_FILES
 SETTINGS := flow/config.tcl flow/setup.tcl
 SDC := constraints/func.sdc constraints/shift.sdc /opt/signoff/sdc.tcl
 
-.PHONY: synth floorplan pdn global-place place check-flow check-floorplan check-floorplan-cases ci-flow early clean-flow FORCE
+.PHONY: synth floorplan pdn global-place place clock route-global route eco final check-flow check-floorplan check-floorplan-cases ci-flow early clean-flow FORCE
 .DELETE_ON_ERROR:
 
 # A stage reruns when the content of its inputs changes, not their dates: its
@@ -59,6 +59,56 @@ $(BUILD)/place.odb: $(BUILD)/place.inputs
 	$(OPENROAD) -log $(BUILD)/place.log flow/place.tcl > /dev/null
 	klayout -b -r flow/image.py -rd def_file=$(BUILD)/place.def -rd png=$(BUILD)/place.png
 	@cat $(BUILD)/reports/place.metrics
+
+# Clock trees, the SRAMs' early branch and repair after the tree
+clock: $(BUILD)/clock.odb
+$(BUILD)/clock.inputs: $(BUILD)/place.odb $(SETTINGS) $(SDC) flow/clock.tcl FORCE
+	$(stamp)
+$(BUILD)/clock.odb: $(BUILD)/clock.inputs
+	$(OPENROAD) -log $(BUILD)/clock.log flow/clock.tcl > /dev/null
+	@cat $(BUILD)/reports/clock.metrics
+
+# Global routing and repair
+route-global: $(BUILD)/route_global.odb
+$(BUILD)/route_global.inputs: $(BUILD)/clock.odb $(SETTINGS) $(SDC) flow/route_global.tcl FORCE
+	$(stamp)
+$(BUILD)/route_global.odb: $(BUILD)/route_global.inputs
+	$(OPENROAD) -log $(BUILD)/route_global.log flow/route_global.tcl > /dev/null
+	@cat $(BUILD)/reports/route_global.metrics
+
+# Detailed routing and filler
+route: $(BUILD)/route.odb
+$(BUILD)/route.inputs: $(BUILD)/route_global.odb $(SETTINGS) $(SDC) flow/route_detail.tcl FORCE
+	$(stamp)
+$(BUILD)/route.odb: $(BUILD)/route.inputs
+	$(OPENROAD) -log $(BUILD)/route.log flow/route_detail.tcl > /dev/null
+
+# ECO round on the routed database
+eco: $(BUILD)/eco.odb
+$(BUILD)/eco.inputs: $(BUILD)/route.odb $(SETTINGS) $(SDC) flow/eco.tcl flow/extract.tcl FORCE
+	$(stamp)
+$(BUILD)/eco.odb: $(BUILD)/eco.inputs
+	STAGE=route $(OPENROAD) -log $(BUILD)/extract_route.log flow/extract.tcl > /dev/null
+	$(OPENROAD) -log $(BUILD)/eco.log flow/eco.tcl > /dev/null
+	STAGE=eco $(OPENROAD) -log $(BUILD)/extract_eco.log flow/extract.tcl > /dev/null
+
+# Final database, netlist, parasitics, GDS and picture
+KIT := $(FLOW_HOME)/platforms/asap7
+final: $(BUILD)/final.gds
+$(BUILD)/final.inputs: $(BUILD)/eco.odb $(SETTINGS) $(SDC) flow/final.tcl flow/image.py FORCE
+	$(stamp)
+$(BUILD)/final.odb: $(BUILD)/final.inputs
+	$(OPENROAD) -log $(BUILD)/final.log flow/final.tcl > /dev/null
+	cp $(BUILD)/eco.spef $(BUILD)/final.spef
+	@cat $(BUILD)/reports/final.metrics
+$(BUILD)/final.gds: $(BUILD)/final.odb
+	sed 's|<lef-files>.*</lef-files>|<lef-files>$(KIT)/lef/asap7_tech_1x_201209.lef</lef-files><lef-files>$(KIT)/lef/fakeram7_64x256.lef</lef-files><lef-files>$(KIT)/lef/fakeram_256x64.lef</lef-files>|' \
+	  $(KIT)/KLayout/asap7.lyt > $(BUILD)/klayout.lyt
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=tapiolite -rd in_def=$(BUILD)/final.def \
+	  -rd in_files="$(KIT)/gds/asap7sc7p5t_28_R_220121a.gds $(KIT)/gds/asap7sc7p5t_28_L_220121a.gds $(KIT)/gds/asap7sc7p5t_28_SL_220121a.gds" \
+	  -rd seal_file="" -rd out_file=$@ -rd tech_file=$(BUILD)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/gds.log 2>&1
+	klayout -b -r flow/image.py -rd def_file=$(BUILD)/final.def -rd png=$(BUILD)/final.png
 
 # Constraints, macros and supplies of a database (default: global placement)
 CHECK_STAGE ?= place_global
@@ -123,4 +173,152 @@ ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci
 	$(MAKE) ci-flow
 	$(MAKE) check-clock-gating check-clock-gating-case
+	$(MAKE) check-x check-x-case check-latency check-latency-case check-slvt-case
 	$(MAKE) early-ci
+
+# Full sign-off from a clean checkout: the flow to GDS, every check of the
+# sign-off command in both modes, then the project's own checks. Each part
+# runs to its end; the target fails if any of them failed.
+OWN_CHECKS := check-floorplan check-clock-gating check-slvt check-x check-latency check-scan check-power
+.PHONY: signoff own-checks
+signoff: $(BUILD)/final.gds
+	@mkdir -p build/signoff
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/full 2>&1 | tee build/signoff/full.log; \
+	test $${PIPESTATUS[0]} -eq 0 || status=1; \
+	$(MAKE) -k own-checks CHECK_DB=$(BUILD)/final.odb || status=1; \
+	exit $$status
+
+own-checks: $(OWN_CHECKS)
+
+# Own checks of the targets that sign-off does not measure
+.PHONY: check-x check-x-case check-slvt check-slvt-case check-latency check-latency-case
+.PHONY: check-scan check-scan-case check-power check-power-case power-report
+
+# No control output unknown after both resets, in a four-state simulation
+X_RTL ?= $(RTL_FILES)
+X_DIR ?= $(BUILD)/x_check
+check-x:
+	@mkdir -p $(X_DIR)
+	iverilog -g2012 -s x_check_tb -o $(X_DIR)/x_check.vvp tb/x_check_tb.sv $(X_RTL) sim/*.sv sim/cells/*.sv
+	vvp -n $(X_DIR)/x_check.vvp > $(X_DIR)/x_check.log 2>&1; tail -4 $(X_DIR)/x_check.log
+	@grep -q "^X CHECK PASS" $(X_DIR)/x_check.log
+
+check-x-case:
+	@rm -rf $(BUILD)/x_check_case
+	@$(MAKE) -s check-x X_DIR=$(BUILD)/x_check_case \
+	  X_RTL="$(filter-out rtl/reset_sync.sv,$(RTL_FILES)) tests/cases/x_reset_sync_lost.sv" > /dev/null 2>&1 || true
+	@if grep -q "^X CHECK FAIL" $(BUILD)/x_check_case/x_check.log; then \
+	  echo "tests/cases/x_reset_sync_lost.sv: caught"; grep -m 3 "^ERROR" $(BUILD)/x_check_case/x_check.log; \
+	else \
+	  echo "tests/cases/x_reset_sync_lost.sv: not caught"; exit 1; \
+	fi
+
+# SLVT share of the logic cells of the final database
+SLVT_DB ?= $(BUILD)/final.odb
+check-slvt:
+	DB=$(SLVT_DB) $(OPENROAD) scripts/check_slvt.tcl
+
+check-slvt-case:
+	@mkdir -p $(BUILD)
+	@if NETLIST=tests/cases/slvt_heavy.v TOP=slvt_heavy $(OPENROAD) scripts/check_slvt.tcl > $(BUILD)/slvt_case.log 2>&1; then \
+	  echo "tests/cases/slvt_heavy.v: not caught"; exit 1; \
+	else \
+	  echo "tests/cases/slvt_heavy.v: caught"; grep "^FAIL" $(BUILD)/slvt_case.log; \
+	fi
+
+# Window read to pixel port, on the testbench's full-rate, stall and handoff runs
+LATENCY_RTL ?= $(RTL_FILES)
+LATENCY_DIR ?= $(BUILD)/latency
+LATENCY_RUNS := test=workload test=stress,seed=1 test=stress,seed=2 test=handoff
+check-latency:
+	@mkdir -p $(LATENCY_DIR)
+	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps --top-module latency_tb \
+	  --Mdir $(LATENCY_DIR)/obj -o latency_tb model/tapiolite_model_pkg.sv tb/tapiolite_tb.sv tb/latency_tb.sv \
+	  $(LATENCY_RTL) sim/*.sv sim/cells/*.sv > $(LATENCY_DIR)/build.log 2>&1
+	@for run in $(LATENCY_RUNS); do \
+	  log=$(LATENCY_DIR)/$${run//[=,]/_}.log; \
+	  $(LATENCY_DIR)/obj/latency_tb +$${run//,/ +} +period_ns=0.889 > $$log 2>&1; \
+	  echo "$$run"; grep "^LATENCY\|^BENCH" $$log; \
+	  grep -q "^LATENCY PASS" $$log && grep -q "^BENCH PASS" $$log || exit 1; \
+	done
+
+check-latency-case:
+	@rm -rf $(BUILD)/latency_case
+	@$(MAKE) -s check-latency LATENCY_DIR=$(BUILD)/latency_case \
+	  LATENCY_RTL="$(filter-out rtl/compositor.sv,$(RTL_FILES)) tests/cases/latency_compositor_late.sv" > /dev/null 2>&1 || true
+	@if grep -q "^LATENCY FAIL" $(BUILD)/latency_case/test_workload.log; then \
+	  echo "tests/cases/latency_compositor_late.sv: caught"; grep "^LATENCY worst\|^LATENCY FAIL" $(BUILD)/latency_case/test_workload.log; \
+	else \
+	  echo "tests/cases/latency_compositor_late.sv: not caught"; exit 1; \
+	fi
+
+# Cell models for netlist simulation, and the logic netlist of the routed database
+CELL_MODELS := $(BUILD)/cells/asap7_cells.v
+$(CELL_MODELS): scripts/cell_models.tcl flow/config.tcl
+	@mkdir -p $(dir $@)
+	OUT=$@ yosys -q -c scripts/cell_models.tcl
+
+$(BUILD)/final.v: $(BUILD)/final.odb scripts/final_netlist.tcl
+	DB=$< OUT=$@ $(OPENROAD) scripts/final_netlist.tcl
+
+# Scan shift through every chain of the final netlist, on each chain's own clock
+SCAN_NETLIST ?= $(BUILD)/final.v
+SCAN_DIR ?= $(BUILD)/scan
+check-scan: $(CELL_MODELS) $(SCAN_NETLIST)
+	@mkdir -p $(SCAN_DIR)
+	NETLIST=$(SCAN_NETLIST) CHAINS=$(SCAN_DIR)/chains.txt $(OPENROAD) scripts/scan_chains.tcl
+	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN --timescale 1ns/1ps \
+	  --top-module scan_shift_tb --Mdir $(SCAN_DIR)/obj -o scan_shift_tb tb/scan_shift_tb.sv $(SCAN_NETLIST) \
+	  $(CELL_MODELS) sim/cells/*.sv sim/*.sv > $(SCAN_DIR)/build.log 2>&1
+	$(SCAN_DIR)/obj/scan_shift_tb +chains=$(SCAN_DIR)/chains.txt > $(SCAN_DIR)/shift.log 2>&1; \
+	  grep "^ERROR\|checked\|^SCAN" $(SCAN_DIR)/shift.log
+	@grep -q "^SCAN PASS" $(SCAN_DIR)/shift.log
+
+check-scan-case: $(SCAN_NETLIST)
+	@rm -rf $(BUILD)/scan_case
+	@mkdir -p $(BUILD)/scan_case
+	NETLIST=$(SCAN_NETLIST) OUT=$(BUILD)/scan_case/enable_cut.v $(OPENROAD) tests/cases/scan_enable_cut.tcl > $(BUILD)/scan_case/edit.log
+	@$(MAKE) -s check-scan SCAN_NETLIST=$(BUILD)/scan_case/enable_cut.v SCAN_DIR=$(BUILD)/scan_case > /dev/null 2>&1 || true
+	@if grep -q "^SCAN FAIL" $(BUILD)/scan_case/shift.log; then \
+	  echo "tests/cases/scan_enable_cut.tcl: caught"; grep "^ERROR\|^SCAN" $(BUILD)/scan_case/shift.log; \
+	else \
+	  echo "tests/cases/scan_enable_cut.tcl: not caught"; exit 1; \
+	fi
+
+# Standard-cell power of the full-load, decomposition and idle runs on the final
+# netlist with its parasitics. POWER_SPEF=none runs it on a netlist without them,
+# for development, and then always fails.
+POWER_NETLIST ?= $(BUILD)/final.v
+POWER_SPEF ?= $(BUILD)/final.spef
+POWER_DIR ?= $(BUILD)/power
+check-power: $(CELL_MODELS) $(POWER_NETLIST)
+	@mkdir -p $(POWER_DIR)
+	@test "$(POWER_SPEF)" = none || test -f $(POWER_SPEF) || { echo "FAIL no parasitics $(POWER_SPEF)"; exit 1; }
+	verilator --binary --timing --trace --trace-underscore -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN --timescale 1ns/1ps \
+	  --top-module power_tb --Mdir $(POWER_DIR)/obj -o power_tb model/tapiolite_model_pkg.sv tb/tapiolite_tb.sv \
+	  tb/power_tb.sv $(POWER_NETLIST) $(CELL_MODELS) sim/cells/*.sv sim/*.sv > $(POWER_DIR)/build.log 2>&1
+	for run in workload decomp idle; do \
+	  $(POWER_DIR)/obj/power_tb +test=$$run +period_ns=0.889 +vcd=$(POWER_DIR)/$$run.vcd > $(POWER_DIR)/$$run.log 2>&1; \
+	done
+	$(MAKE) -s power-report POWER_DIR=$(POWER_DIR)
+
+power-report:
+	NETLIST=$(POWER_NETLIST) SPEF=$(POWER_SPEF) VCD_DIR=$(POWER_DIR) REPORT=$(POWER_DIR)/power.txt \
+	  $(OPENROAD) -log $(POWER_DIR)/power.log scripts/power.tcl
+
+# The decomposition run replaced by the full-load run, which also warps
+check-power-case:
+	@rm -rf $(BUILD)/power_case
+	@mkdir -p $(BUILD)/power_case
+	@for run in workload idle; do \
+	  ln -s $(abspath $(POWER_DIR))/$$run.vcd $(abspath $(POWER_DIR))/$$run.log $(BUILD)/power_case/; \
+	done
+	@ln -s $(abspath $(POWER_DIR))/workload.vcd $(BUILD)/power_case/decomp.vcd
+	@ln -s $(abspath $(POWER_DIR))/workload.log $(BUILD)/power_case/decomp.log
+	@$(MAKE) -s power-report POWER_DIR=$(BUILD)/power_case > $(BUILD)/power_case/report.log 2>&1 || true
+	@if grep -q "^FAIL decomposition alone" $(BUILD)/power_case/report.log; then \
+	  echo "decomposition run replaced by the full-load run: caught"; grep "^FAIL" $(BUILD)/power_case/report.log; \
+	else \
+	  echo "decomposition run replaced by the full-load run: not caught"; exit 1; \
+	fi

@@ -1,5 +1,129 @@
-# Clock tree stage: starts from the placed database with the constraints re-read for a built tree
+# Clock trees for clk and reg_clk, the SRAMs' early branch, and repair after the tree
 source flow/setup.tcl
 open_stage place
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# SRAM clock pins off the tree
+# The tree builder would give the SRAMs a macro tree of their own, clocked far
+# ahead of the flops, so their clock pins are hung on the register tree after
+# it is built.
+set macro_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set iterm [$inst findITerm clk]
+  lappend macro_clocks $inst [$iterm getNet]
+  $iterm disconnect
+}
+
+# Trees
+# The kit's clock wire estimate is for M2; the tree runs on M5 and above.
+set_wire_rc -clock -layer M5
+clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_R -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R} \
+  -sink_clustering_enable -repair_clock_nets
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Latest rising arrival of a pin at SS, and its clock
+proc clock_arrival {pin} {
+  set pattern [string map {[ \\[ ] \\]} $pin]
+  set pins [get_pins $pattern]
+  with_output_to_variable report [list report_arrival -scene ss $pins]
+  foreach line [split $report "\n"] {
+    if {[regexp {^\((\S+) \^\) r [-0-9.]+:([-0-9.]+)} $line -> clock arrival]} {
+      return [list $clock $arrival]
+    }
+  }
+  return {}
+}
+
+# Mean arrival at the clk flops
+set total 0.0
+set count 0
+foreach inst [$block getInsts] {
+  if {![string match *DFF* [[$inst getMaster] getName]] && ![string match SDF* [[$inst getMaster] getName]]} continue
+  lassign [clock_arrival [$inst getName]/CLK] clock arrival
+  if {$clock ne "clk"} continue
+  set total [expr {$total + $arrival}]
+  incr count
+}
+if {$count == 0} {
+  error "no clk flop arrivals found"
+}
+set flop_arrival [expr {$total / $count}]
+
+# Early branch
+# Each SRAM gets a BUFx4 beside its clock pin, fed from the tree net whose
+# arrival leaves the SRAM about 50 ps ahead of the flops at SS. That gives its
+# inputs the hold margin that the macros need and its read path setup margin.
+set macro_lead 50.0
+set branch_delay 25.0
+set target [expr {$flop_arrival - $macro_lead - $branch_delay}]
+set taps {}
+foreach inst [$block getInsts] {
+  if {![string match clkbuf* [$inst getName]]} continue
+  lassign [clock_arrival [$inst getName]/Y] clock arrival
+  if {$clock ne "clk" || $arrival > $target} continue
+  lappend taps [list $inst $arrival]
+}
+set buffer_master [$db findMaster BUFx4_ASAP7_75t_R]
+set index 0
+foreach {macro old_net} $macro_clocks {
+  set pin_box [[$macro findITerm clk] getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set macro_box [$macro getBBox]
+  set step [ord::microns_to_dbu 2.5]
+  if {abs($pin_x - [$macro_box xMin]) < abs($pin_x - [$macro_box xMax])} {
+    set buffer_x [expr {[$macro_box xMin] - $step}]
+  } else {
+    set buffer_x [expr {[$macro_box xMax] + $step}]
+  }
+  set best {}
+  set best_cost 1e9
+  foreach tap $taps {
+    lassign $tap inst arrival
+    lassign [$inst getLocation] x y
+    set distance [ord::dbu_to_microns [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
+    set cost [expr {($target - $arrival) + 0.5 * $distance}]
+    if {$cost < $best_cost} {
+      set best_cost $cost
+      set best $inst
+    }
+  }
+  set buffer [odb::dbInst_create $block $buffer_master "macro_clock_buffer_$index"]
+  $buffer setLocation $buffer_x $pin_y
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block "macro_clock_$index"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$best findITerm Y] getNet]
+  [$buffer findITerm Y] connect $net
+  [$macro findITerm clk] connect $net
+  incr index
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+foreach {macro old_net} $macro_clocks {
+  lassign [clock_arrival [$macro getName]/clk] clock arrival
+  puts [format "%s clock at %.1f ps, %.1f ps ahead of the flops' mean %.1f ps" \
+    [$macro getName] $arrival [expr {$flop_arrival - $arrival}] $flop_arrival]
+}
+write_db $build_dir/clock_tree.odb
+
+# Repair with the built tree
+# The constraints are read again so that port budgets count from the tree's
+# real arrival.
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_constraints
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin 5
+detailed_placement
+check_placement
+global_connect
+write_db $build_dir/clock.odb
+
+estimate_parasitics -placement
+report_stage clock
+report_clock_skew -scenes ss > $build_dir/reports/clock.skew.rpt

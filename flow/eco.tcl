@@ -1,2 +1,56 @@
-# ECO rounds: each starts from the routed database with its extracted parasitics
+# ECO round on the routed database: repair of what extraction shows, then incremental routing
 source flow/setup.tcl
+set ::clock_tree_built 1
+open_stage route
+set block [ord::get_db_block]
+set_routing
+
+# Parasitics extracted from the routed database
+read_spef -corner ss $build_dir/route.spef
+read_spef -corner ff $build_dir/route.spef
+set setup_slack [sta::worst_slack -corner ss -max]
+set hold_slack [sta::worst_slack -corner ff -min]
+puts [format "routed: setup %.1f ps at SS, hold %.1f ps at FF" $setup_slack $hold_slack]
+
+# Repair only what fails
+if {$setup_slack < 0 || $hold_slack < 0} {
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+
+  remove_fillers
+  global_route -start_incremental
+  repair_timing -setup -repair_tns 100
+  repair_timing -hold -hold_margin 2
+  detailed_placement
+
+  # Nets of new, resized or moved cells lose their wires and are routed again.
+  set touched 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] &&
+        [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} continue
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr touched
+      }
+    }
+  }
+  puts "ECO: $touched nets to route again"
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
+    -output_drc $build_dir/reports/eco.drc.rpt -droute_end_iter 64 -verbose 1
+  filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+  global_connect
+  check_placement
+} else {
+  puts "ECO: nothing to repair"
+}
+write_db $build_dir/eco.odb

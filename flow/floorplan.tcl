@@ -167,4 +167,5 @@ foreach x $column_x orientation {MY R0 MY R0} {
   }
 }
 
+source flow/scan_swap.tcl
 write_db $build_dir/floorplan.odb

@@ -3,6 +3,7 @@ source flow/setup.tcl
 open_stage pdn
 
 global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
+source flow/scan_stitch.tcl
 
 # Timing-driven placement buffers nets; the new cells need their supplies.
 global_connect

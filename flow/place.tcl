@@ -3,14 +3,13 @@ source flow/setup.tcl
 open_stage place_global
 
 # Electrical repair
-# buffer_ports and repair_design leave nets under case analysis alone, but
-# scan_en reaches every clock gate, so its case analysis is lifted for the
-# repair and then set again as in func.sdc.
-unset_case_analysis [get_ports {scan_en scan_mode}]
+# buffer_ports and repair_design leave nets under case analysis alone, so
+# that of scan_mode is lifted for the repair and then set again.
+unset_case_analysis [get_ports scan_mode]
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
 repair_design
-set_case_analysis 0 [get_ports {scan_en scan_mode}]
+set_case_analysis 0 [get_ports scan_mode]
 
 # Legalisation
 detailed_placement

@@ -13,11 +13,23 @@ foreach lib [concat [cell_libs FF $timing_flavours] $macro_libs] {
 
 # Open a stage's database with its constraints and wire parasitics
 proc open_stage {name} {
-  global build_dir platform_dir dont_use_cells
+  global build_dir dont_use_cells
   read_db $build_dir/$name.odb
-  read_sdc constraints/func.sdc
+  read_constraints
   set_parasitics
   set_dont_use $dont_use_cells
+}
+
+# The functional constraints as the flow uses them
+proc read_constraints {} {
+  read_sdc constraints/func.sdc
+
+  # The flow leaves the scan enable free, so that scan paths get hold repair.
+  # In func the enable is static and in shift its paths have the 10 ns period,
+  # so they get about that here; sign-off judges them in the shift mode.
+  unset_case_analysis [get_ports scan_en]
+  set_multicycle_path -setup 11 -from [get_ports scan_en]
+  set_multicycle_path -hold 10 -from [get_ports scan_en]
 }
 
 # Layer parasitics for estimates

@@ -264,5 +264,105 @@ foreach inst [$block getInsts] {
 }
 verdict "scan plan" $problems
 
+# Scan chains
+# Each chain runs from scan_in[k] to scan_out[k] through buffers, inverters
+# and hold cells only, on one clock (chain 15 on reg_clk, the rest on clk),
+# and no chain ends on a synchronizer's first stage. Every scan flop is on
+# exactly one chain.
+proc clock_port {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 64} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return "none"
+    }
+    set cell [$driver getInst]
+    set input [expr {[string match ICG* [[$cell getMaster] getName]] ? "CLK" : "A"}]
+    set net [[$cell findITerm $input] getNet]
+  }
+  return "none"
+}
+
+# Scan inputs and the scan output port reached from a net through buffers
+proc scan_loads {net} {
+  set found {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach bterm [$net getBTerms] {
+      if {[string match scan_out* [$bterm getName]]} {
+        lappend found [$bterm getName]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set cell [$iterm getInst]
+      set master [[$cell getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if {[string match SDFH* $master] && $pin eq "SI"} {
+        lappend found $cell
+      } elseif {[regexp {^(BUF|INV|HB|CKINV)} $master]} {
+        lappend nets [[$cell findITerm Y] getNet]
+      }
+    }
+  }
+  return $found
+}
+
+set problems {}
+set on_chain {}
+set chain_lengths {}
+for {set chain 0} {$chain < 16} {incr chain} {
+  set expected [expr {$chain == 15 ? "reg_clk" : "clk"}]
+  set bterm [$block findBTerm "scan_in\[$chain\]"]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    lappend problems "chain $chain: no scan_in"
+    continue
+  }
+  set loads [scan_loads [$bterm getNet]]
+  set length 0
+  set last ""
+  while {1} {
+    if {[llength $loads] != 1} {
+      lappend problems "chain $chain: [llength $loads] scan loads after [expr {$last eq "" ? "scan_in" : [$last getName]}]"
+      break
+    }
+    set load [lindex $loads 0]
+    if {$load eq "scan_out\[$chain\]"} {
+      if {$last ne "" && [string match {*.stage_1_q_reg*} [$last getName]]} {
+        lappend problems "chain $chain ends on synchronizer stage [$last getName]"
+      }
+      break
+    }
+    if {[string match scan_out* $load]} {
+      lappend problems "chain $chain reaches $load"
+      break
+    }
+    if {[dict exists $on_chain [$load getName]]} {
+      lappend problems "[$load getName] is on two chains or a loop"
+      break
+    }
+    dict set on_chain [$load getName] $chain
+    set clock [clock_port [$load findITerm CLK]]
+    if {$clock ne $expected} {
+      lappend problems "chain $chain: [$load getName] is clocked by $clock"
+    }
+    incr length
+    set last $load
+    set loads [scan_loads [[$load findITerm QN] getNet]]
+  }
+  lappend chain_lengths $length
+}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]] && ![dict exists $on_chain [$inst getName]]} {
+    lappend problems "[$inst getName] is on no chain"
+  }
+}
+puts "chain lengths: $chain_lengths"
+verdict "scan chains" $problems
+
 puts "check_floorplan: [expr {$failures ? "FAIL" : "PASS"}]"
 exit [expr {$failures ? 1 : 0}]
