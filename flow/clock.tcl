@@ -17,10 +17,21 @@ foreach inst [$block getInsts] {
 }
 
 # Trees
-# The kit's clock wire estimate is for M2; the tree runs on M5 and above.
-set_wire_rc -clock -layer M5
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_R -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R} \
   -sink_clustering_enable -repair_clock_nets
+
+# Root buffers at the clock pins
+# The builder puts each root buffer at the middle of its tree, which left the
+# port's BUFx2 driver a long wire and a 230 ps slew at the root. Beside the
+# pin, the root buffer drives that wire instead.
+foreach port {clk reg_clk} {
+  set pin_box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+  foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+    set root [$iterm getInst]
+    $root setLocation [expr {[$pin_box xMin] - [ord::microns_to_dbu 4.0]}] [$pin_box yMin]
+  }
+}
+detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -56,18 +67,35 @@ set flop_arrival [expr {$total / $count}]
 # Each SRAM gets a BUFx4 beside its clock pin, fed from the tree net whose
 # arrival leaves the SRAM about 50 ps ahead of the flops at SS. That gives its
 # inputs the hold margin that the macros need and its read path setup margin.
-set macro_lead 50.0
-set branch_delay 25.0
-set target [expr {$flop_arrival - $macro_lead - $branch_delay}]
+set macro_target [expr {$flop_arrival - 50.0}]
 set taps {}
 foreach inst [$block getInsts] {
   if {![string match clkbuf* [$inst getName]]} continue
   lassign [clock_arrival [$inst getName]/Y] clock arrival
-  if {$clock ne "clk" || $arrival > $target} continue
+  if {$clock ne "clk"} continue
   lappend taps [list $inst $arrival]
 }
+
+# Tap nearest in arrival to the wanted one, with distance as a tie-break
+proc pick_tap {taps wanted x y} {
+  set best {}
+  set best_cost 1e9
+  foreach tap $taps {
+    lassign $tap inst arrival
+    lassign [$inst getLocation] tap_x tap_y
+    set distance [ord::dbu_to_microns [expr {abs($tap_x - $x) + abs($tap_y - $y)}]]
+    set cost [expr {abs($arrival - $wanted) + 0.2 * $distance}]
+    if {$cost < $best_cost} {
+      set best_cost $cost
+      set best $tap
+    }
+  }
+  return $best
+}
+
 set buffer_master [$db findMaster BUFx4_ASAP7_75t_R]
 set index 0
+set branches {}
 foreach {macro old_net} $macro_clocks {
   set pin_box [[$macro findITerm clk] getBBox]
   set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
@@ -79,32 +107,41 @@ foreach {macro old_net} $macro_clocks {
   } else {
     set buffer_x [expr {[$macro_box xMax] + $step}]
   }
-  set best {}
-  set best_cost 1e9
-  foreach tap $taps {
-    lassign $tap inst arrival
-    lassign [$inst getLocation] x y
-    set distance [ord::dbu_to_microns [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
-    set cost [expr {($target - $arrival) + 0.5 * $distance}]
-    if {$cost < $best_cost} {
-      set best_cost $cost
-      set best $inst
-    }
-  }
+  set tap [pick_tap $taps [expr {$macro_target - 60.0}] $buffer_x $pin_y]
   set buffer [odb::dbInst_create $block $buffer_master "macro_clock_buffer_$index"]
   $buffer setLocation $buffer_x $pin_y
   $buffer setPlacementStatus PLACED
   set net [odb::dbNet_create $block "macro_clock_$index"]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect [[$best findITerm Y] getNet]
+  [$buffer findITerm A] connect [[[lindex $tap 0] findITerm Y] getNet]
   [$buffer findITerm Y] connect $net
   [$macro findITerm clk] connect $net
+  lappend branches $macro $buffer $tap
   incr index
 }
 global_connect
 detailed_placement
+
+# Each round moves a branch to the tap that corrects its measured error.
+for {set round 0} {$round < 4} {incr round} {
+  estimate_parasitics -placement
+  set moved {}
+  foreach {macro buffer tap} $branches {
+    lassign [clock_arrival [$macro getName]/clk] clock arrival
+    set error [expr {$arrival - $macro_target}]
+    if {abs($error) > 8.0} {
+      lassign [$buffer getLocation] x y
+      set tap [pick_tap $taps [expr {[lindex $tap 1] - $error}] $x $y]
+      set input [$buffer findITerm A]
+      $input disconnect
+      $input connect [[[lindex $tap 0] findITerm Y] getNet]
+    }
+    lappend moved $macro $buffer $tap
+  }
+  set branches $moved
+}
 estimate_parasitics -placement
-foreach {macro old_net} $macro_clocks {
+foreach {macro buffer tap} $branches {
   lassign [clock_arrival [$macro getName]/clk] clock arrival
   puts [format "%s clock at %.1f ps, %.1f ps ahead of the flops' mean %.1f ps" \
     [$macro getName] $arrival [expr {$flop_arrival - $arrival}] $flop_arrival]
@@ -126,4 +163,4 @@ write_db $build_dir/clock.odb
 
 estimate_parasitics -placement
 report_stage clock
-report_clock_skew -scenes ss > $build_dir/reports/clock.skew.rpt
+report_clock_skew -setup > $build_dir/reports/clock.skew.rpt

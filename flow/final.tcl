@@ -8,4 +8,4 @@ write_def $build_dir/final.def
 read_spef -corner ss $build_dir/eco.spef
 read_spef -corner ff $build_dir/eco.spef
 report_stage final
-report_clock_skew -scenes ss > $build_dir/reports/final.skew.rpt
+report_clock_skew -setup > $build_dir/reports/final.skew.rpt

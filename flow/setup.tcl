@@ -28,14 +28,16 @@ proc read_constraints {} {
   # In func the enable is static and in shift its paths have the 10 ns period,
   # so they get about that here; sign-off judges them in the shift mode.
   unset_case_analysis [get_ports scan_en]
-  set_multicycle_path -setup 11 -from [get_ports scan_en]
-  set_multicycle_path -hold 10 -from [get_ports scan_en]
+  set_max_delay [expr {11 * 889}] -from [get_ports scan_en]
 }
 
 # Layer parasitics for estimates
 proc set_parasitics {} {
   global platform_dir
   source $platform_dir/setRC.tcl
+
+  # Clock nets are routed on M4 and above; the kit's clock estimate is near M2's.
+  set_wire_rc -clock -layer M5
 
   # M8 and M9 carry no resistance in the kit; the extraction rules' values let
   # the grid be analysed.

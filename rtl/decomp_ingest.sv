@@ -32,7 +32,6 @@ module decomp_ingest (
   logic        ready_taking;
   logic        ready_waiting;
   logic        position_clk;
-  logic        control_clk;
   logic        pin_clk;
   logic        config_clk;
   logic        offset_clk;
@@ -101,14 +100,9 @@ module decomp_ingest (
   end
 
   // stage valids
-  clock_gate u_control_gate (
-    .clk(clk),
-    .enable(take || pin_valid || offset_valid || write_valid || rst),
-    .test_enable(scan_en),
-    .gated_clk(control_clk)
-  );
-
-  always_ff @(posedge control_clk) begin
+  // The three valid flops run on the free clock. A gate enabled from cam_valid
+  // would take its clock ahead of the flops' and close inside the input budget.
+  always_ff @(posedge clk) begin
     if (rst) begin
       pin_valid <= 1'b0;
       offset_valid <= 1'b0;

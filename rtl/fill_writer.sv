@@ -59,24 +59,33 @@ module fill_writer (
   end
 
   // Pin register and beat count
-  logic pin_clk;
+  // Each 32 bits of the pin register have their own clock gate beside their
+  // pins. A single gate for all 512 flops sat above a deep gated tree, so its
+  // clock came about 300 ps ahead of the flops' and the enable, which starts
+  // at fill_valid, missed the input budget.
+  logic [15:0] pin_clk;
 
-  clock_gate u_pin_gate (
-    .clk        (clk),
-    .enable     (accept | rst),
-    .test_enable(scan_en),
-    .gated_clk  (pin_clk)
-  );
+  for (genvar group = 0; group < 16; group++) begin : g_pin
+    clock_gate u_pin_gate (
+      .clk        (clk),
+      .enable     (accept | rst),
+      .test_enable(scan_en),
+      .gated_clk  (pin_clk[group])
+    );
 
-  always_ff @(posedge pin_clk) begin
+    always_ff @(posedge pin_clk[group]) begin
+      pin_data[group*32 +: 32] <= fill_data[group*32 +: 32];
+    end
+  end
+
+  always_ff @(posedge pin_clk[0]) begin
     if (rst)
       count <= 8'd0;
     else
       count <= count + 8'd1;
   end
 
-  always_ff @(posedge pin_clk) begin
-    pin_data <= fill_data;
+  always_ff @(posedge pin_clk[0]) begin
     pin_beat <= count;
   end
 
