@@ -68,14 +68,25 @@ set_input_delay {*}$core_clock -min 0 [get_ports pix_ready]
 set_output_delay {*}$core_clock -max 355 [get_ports {pix_valid pix_data[*] pix_tag[*]}]
 set_output_delay {*}$core_clock -min 0 [get_ports {pix_valid pix_data[*] pix_tag[*]}]
 
-# clk: reset and scan
-set_input_delay {*}$core_clock -max 445 [get_ports {rst_n scan_en scan_mode scan_in[*]}]
-set_input_delay {*}$core_clock -min 0 [get_ports {rst_n scan_en scan_mode scan_in[*]}]
-set_output_delay {*}$core_clock -max 445 [get_ports {scan_out[*]}]
-set_output_delay {*}$core_clock -min 0 [get_ports {scan_out[*]}]
+# clk: scan, chains 0 to 14
+set core_scan_inputs [get_ports {scan_en scan_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4]
+  scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13]
+  scan_in[14]}]
+set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]
+  scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13]
+  scan_out[14]}]
+set_input_delay {*}$core_clock -max 445 $core_scan_inputs
+set_input_delay {*}$core_clock -min 0 $core_scan_inputs
+set_output_delay {*}$core_clock -max 445 $core_scan_outputs
+set_output_delay {*}$core_clock -min 0 $core_scan_outputs
 
+# clk: reset
 # rst_n is asynchronous and enters only through its synchronizer, so its path
-# is bounded to one core cycle from the pin instead of timed against clk.
+# is bounded to one core cycle from the pin instead of timed against clk. Its
+# input delay counts from the clock edge itself, because the bound ignores
+# clock latency and the mean arrival would add the tree's latency to it.
+set_input_delay -clock clk -max 445 [get_ports rst_n]
+set_input_delay -clock clk -min 0 [get_ports rst_n]
 set_max_delay 889 -ignore_clock_latency -from [get_ports rst_n]
 # No hold check on the asynchronous reset pin; the synchronizer resolves it.
 set_false_path -hold -from [get_ports rst_n]
@@ -86,12 +97,18 @@ set_input_delay {*}$register_clock -min 0 [get_ports {reg_req reg_we reg_addr[*]
 set_output_delay {*}$register_clock -max 4500 [get_ports {reg_ack reg_rdata[*]}]
 set_output_delay {*}$register_clock -min 0 [get_ports {reg_ack reg_rdata[*]}]
 
-# reg_clk: reset
-set_input_delay {*}$register_clock -max 445 [get_ports reg_rst_n]
-set_input_delay {*}$register_clock -min 0 [get_ports reg_rst_n]
+# reg_clk: scan, chain 15
+set_input_delay {*}$register_clock -max 445 [get_ports {scan_in[15]}]
+set_input_delay {*}$register_clock -min 0 [get_ports {scan_in[15]}]
+set_output_delay {*}$register_clock -max 445 [get_ports {scan_out[15]}]
+set_output_delay {*}$register_clock -min 0 [get_ports {scan_out[15]}]
 
+# reg_clk: reset
 # reg_rst_n is asynchronous and enters only through its synchronizer, so its
-# path is bounded to one core cycle from the pin.
+# path is bounded to one core cycle from the pin, with its input delay from
+# the clock edge as for rst_n.
+set_input_delay -clock reg_clk -max 445 [get_ports reg_rst_n]
+set_input_delay -clock reg_clk -min 0 [get_ports reg_rst_n]
 set_max_delay 889 -ignore_clock_latency -from [get_ports reg_rst_n]
 # No hold check on the asynchronous reset pin; the synchronizer resolves it.
 set_false_path -hold -from [get_ports reg_rst_n]

@@ -333,10 +333,17 @@ when a bank is not accessed.
 Floorplan
 ---------
 
-The outline is a provisional 240 x 160 um until RTL freeze, when the
-measured cell area sets the 1.5:1 outline at 56% utilization. The macros
-take 13,853 um2 (eight banks of 33.25 x 46.8 um and two tile buffers of
-16.72 x 42.0 um).
+The outline was set at RTL freeze from the cell area of the first full
+run, flow-5, on the provisional 240 x 160 um outline. The macros take
+13,853 um2 (eight banks of 33.25 x 46.8 um and two tile buffers of
+16.72 x 42.0 um). After the clock tree and its repair the standard cells,
+taps included, took 11,113 um2, and global routing and its repair were
+allowed 3% more, so the cells come to 11,447 um2 and the core must hold
+25,300 um2 at 56%, or 45,180 um2. The core sits 1.08 um inside the die on
+the west and east and 2.16 um on the south and north, so a 1.5:1 die of
+width W has a core of (W - 2.16) x (W / 1.5 - 4.32). That gives a die of
+264.6 x 176.4 um (46,675 um2) and a core of 262.44 x 171.99 um
+(637 rows), 45,137 um2. The routed figures of both runs are in runs/.
 
 ::
 
@@ -369,6 +376,24 @@ are the block's supply pins. Signals use M1 to M7.
 Scan
 ----
 
-Sixteen chains: fifteen on ``clk`` and one on ``reg_clk``, never mixing
-clocks and never ending on a synchronizer's first stage. The reset
-synchronizer flops stay unscanned.
+The block has sixteen chains, fifteen on ``clk`` and one on ``reg_clk``, so
+no chain mixes clocks and no lockup latch is needed. Synthesis maps every
+flop to DFFHQN, and the floorplan stage rebuilds each one as an SDFH of the
+same drive under the same name, with SE on ``scan_en``. The six flops of the
+two reset synchronizers stay DFFHQN, because a scan path into them would
+defeat the synchronizer (``u_rst_core`` and ``u_rst_reg``: ``u_sync.stage_1_q_reg``,
+``rst_sampled_reg`` and ``port_rst_sampled_reg``).
+
+The chains are stitched after global placement. The ``clk`` flops are
+ordered along a serpentine of 5.4 um bands across the core and cut into
+fifteen chains of 656 or 657 flops, and the 79 ``reg_clk`` flops make
+chain 15. The first stage of each other synchronizer (request, acknowledge
+and core reset level) is always followed in its chain by its own second
+stage, so its output still feeds only that flop. SDFH has only an inverted
+output, so every link inverts, and each ``scan_out`` is driven by a buffer
+from the last flop of its chain.
+
+In the functional mode ``scan_en`` is held at 0 by case analysis. The flow
+itself leaves it free, so that hold repair sees the scan paths, and bounds
+its paths at about the shift period (11 core cycles). Sign-off times it in
+the shift mode at 10 ns with 4.0 ns outside.

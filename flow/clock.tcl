@@ -156,6 +156,7 @@ read_constraints
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 5
+repair_timing -setup -repair_tns 100
 detailed_placement
 check_placement
 global_connect

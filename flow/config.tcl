@@ -54,8 +54,10 @@ set synth_buffer {BUFx2_ASAP7_75t_R A Y}
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
 
 # Floorplan (um)
-set die_width 240.0
-set die_height 160.0
+# The outline is derived in the plan from the cell area after the clock tree
+# and routing: 1.5:1 at 56% utilization of the core.
+set die_width 264.6
+set die_height 176.4
 set core_margin 1.08
 set site asap7sc7p5t
 set macro_halo 1.08

@@ -15,6 +15,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 5
+repair_timing -setup -repair_tns 100
 detailed_placement
 check_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/route_global.incremental.rpt

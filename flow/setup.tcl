@@ -61,6 +61,7 @@ proc report_stage {name} {
 
   report_checks -path_delay max -scenes ss -group_path_count 30 -sort_by_slack -format full_clock_expanded \
     -fields {fanout capacitance slew} -digits 1 > $report.setup.rpt
+  report_checks -path_delay max -scenes ss -group_path_count 500 -format end > $report.setup_ends.rpt
   report_checks -path_delay min -scenes ff -group_path_count 10 -sort_by_slack -format full_clock_expanded \
     -fields {fanout capacitance slew} -digits 1 > $report.hold.rpt
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $report.electrical.rpt

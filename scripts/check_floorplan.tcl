@@ -120,21 +120,28 @@ foreach object $objects {
 }
 verdict "macro keep-outs of $macro_halo um" $problems
 
-# Utilization
-# The outline stays provisional until RTL freeze, when it is set for 56%; until
-# then the design is held to the 65% that leaves placement and routing room.
+# Utilization and aspect
+# The outline was set at RTL freeze for 56% of the core with the routed cell
+# area; fill does not count. A placed design without the tree and repair
+# buffers stays below that.
 set used 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[$master getType] eq "CORE_SPACER"} continue
   set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
 }
 set utilization [expr {100.0 * $used / ([$core dx] * double([$core dy]))}]
-puts [format "utilization %.1f%%" $utilization]
+set aspect [expr {double([$die dx]) / [$die dy]}]
+puts [format "utilization %.1f%%, outline %.1f x %.1f um, aspect %.3f" $utilization \
+  [um [$die dx]] [um [$die dy]] $aspect]
 set problems {}
-if {$utilization > 65} {
-  lappend problems [format "%.1f%%" $utilization]
+if {$utilization > 56.5} {
+  lappend problems [format "utilization %.1f%% above 56%%" $utilization]
 }
-verdict "utilization at most 65%" $problems
+if {abs($aspect - 1.5) > 0.01} {
+  lappend problems [format "aspect %.3f, not 1.5" $aspect]
+}
+verdict "utilization and aspect" $problems
 
 # Pin sides per interface
 set problems {}
