@@ -184,7 +184,7 @@ OWN_CHECKS := check-floorplan check-clock-gating check-slvt check-x check-latenc
 signoff: $(BUILD)/final.gds
 	@mkdir -p build/signoff
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/full 2>&1 | tee build/signoff/full.log; \
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_CORES) --out build/signoff/full 2>&1 | tee build/signoff/full.log; \
 	test $${PIPESTATUS[0]} -eq 0 || status=1; \
 	$(MAKE) -k own-checks CHECK_DB=$(BUILD)/final.odb || status=1; \
 	exit $$status

@@ -37,8 +37,7 @@ estimate_parasitics -placement
 
 # Latest rising arrival of a pin at SS, and its clock
 proc clock_arrival {pin} {
-  set pattern [string map {[ \\[ ] \\]} $pin]
-  set pins [get_pins $pattern]
+  set pins [get_pins $pin]
   with_output_to_variable report [list report_arrival -scene ss $pins]
   foreach line [split $report "\n"] {
     if {[regexp {^\((\S+) \^\) r [-0-9.]+:([-0-9.]+)} $line -> clock arrival]} {

@@ -21,8 +21,34 @@ if {$setup_slack < 0 || $hold_slack < 0} {
 
   remove_fillers
   global_route -start_incremental
+
+  # Late clocks for gates whose enable misses setup
+  # A gate enabled from an input port has its clock well ahead of the flops'
+  # mean, which the port budget counts from. A BUFx4 in front of its clock
+  # pin moves the gate and its own flops later, which their input paths
+  # also welcome; at most three rounds.
+  set added 0
+  for {set round 0} {$round < 3} {incr round} {
+    set late {}
+    foreach inst [$block getInsts] {
+      if {![string match ICG* [[$inst getMaster] getName]]} continue
+      set enable [get_pins [$inst getName]/ENA]
+      if {[get_property $enable slack_max] < 0} {
+        lappend late $inst
+      }
+    }
+    foreach inst $late {
+      set clock_pin [get_pins [$inst getName]/CLK]
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins $clock_pin \
+        -buffer_name eco_clock_delay_$added -net_name eco_clock_delay
+      incr added
+    }
+  }
+  puts "ECO: $added clock delay buffers"
+
   repair_timing -setup -repair_tns 100
   repair_timing -hold -hold_margin 2
+  repair_timing -setup -repair_tns 100
   detailed_placement
 
   # Nets of new, resized or moved cells lose their wires and are routed again.

@@ -2,10 +2,13 @@ include = "signoff/tapiolite.limits.toml"
 design = "design.json"
 patience = 4
 
+[vars]
+build = "build/flow"
+
 [files]
-synth = "build/flow/1_synth.v"
-odb = "build/flow/final.odb"
-gds = "build/flow/final.gds"
+synth = "$build/1_synth.v"
+odb = "$build/final.odb"
+gds = "$build/final.gds"
 
 [[mode]]
 name = "func"
