@@ -16,7 +16,10 @@ Clocks and resets
   respect to their clocks. Each must be held low for at least 40 ns with
   both clocks running, because assertion is synchronized too.
 - In scan shift both clocks run at 10 ns, ``scan_en`` and ``scan_mode`` are
-  1, and the reset pins drive the resets directly.
+  1, and the reset pins drive the resets directly. The 16 chains run from
+  ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 14 shift on ``clk`` and hold
+  656 or 657 flops each, and chain 15 shifts on ``reg_clk`` and holds 79.
+  Each link inverts, so a chain of odd length inverts its data.
 
 Streams
 -------
@@ -46,7 +49,7 @@ enables the passes.
 Physical
 --------
 
-- The outline is a provisional 240 x 160 um until RTL freeze.
+- The outline is 264.6 x 176.4 um (46,675 um2), fixed at RTL freeze.
 - Signals use M1 to M7. The supply straps on M8 and M9 are the block's
   power pins, and the SoC grid connects to them from above.
 - Memory-side pins are on the north edge, mesh and pixel pins on the south

@@ -373,6 +373,39 @@ The power grid has M1 and M2 rails, straps on M5 and M6 (also over the
 macros, whose supply pins are on M4) and a mesh on M8 and M9, whose straps
 are the block's supply pins. Signals use M1 to M7.
 
+Clock trees
+-----------
+
+Both trees are built by OpenROAD's tree builder on the placed design, from
+BUFx4 and BUFx8 with a BUFx12f root, and the builder balances the branches
+behind the 147 clock gates with delay buffers. Clock wires are
+estimated on M5, since clock nets route on M4 to M7. The builder places each
+root buffer at the middle of its tree. That left the port's BUFx2 driver (the
+SDC's) a long wire and a 230 ps slew at the root, so the root buffer is
+moved beside its clock pin.
+
+The ten SRAM clock pins are taken off the clock net before the tree is
+built, because the builder would give them a macro tree of their own. Each
+SRAM then gets a BUFx4 beside its clock pin, fed from the tree buffer whose
+arrival puts the SRAM about 50 ps ahead of the mean arrival at the flops at
+SS. The branch is measured and moved to a better tap in four rounds. The
+lead gives the SRAM inputs the hold margin the macros need and their read
+path more of the cycle.
+
+The mean arrival at the flops is about 580 ps at SS, which is long for an
+889 ps cycle. The 5% derate then costs about 55 ps on every port path, since
+the port budgets count from the mean arrival and the input's clock shares
+no path with the flop's. The gates of input pin registers get their clock
+well ahead of their flops. A gate whose enable comes from a port therefore
+has few flops behind it (the fill pin register has a gate for each 32 bits)
+so that its own branch is short, and the ECO round delays the clock of any
+gate whose enable still misses setup.
+
+After the tree the constraints are read again with ``clock_tree_built``
+set, so the port budgets count from the real mean arrival. Setup is then
+repaired, hold at FF with a 5 ps margin, and setup once more, because hold
+buffers on a shared input net cost setup at SS.
+
 Scan
 ----
 

@@ -71,7 +71,7 @@ if {$setup_slack < 0 || $hold_slack < 0} {
   }
   puts "ECO: $touched nets to route again"
   global_route -end_incremental
-  detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
+  detailed_route \
     -output_drc $build_dir/reports/eco.drc.rpt -droute_end_iter 64 -verbose 1
   filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
   global_connect

@@ -4,7 +4,7 @@ set ::clock_tree_built 1
 open_stage route_global
 set_routing
 
-detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
+detailed_route \
   -output_drc $build_dir/reports/route_detail.drc.rpt -droute_end_iter 64 -verbose 1
 
 # The kit's technology LEF carries no antenna rules, so this check has
