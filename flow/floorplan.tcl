@@ -83,7 +83,9 @@ set bank_top [expr {$core_y0 + 2 * $bank_height}]
 # Tile buffers
 # Flush with the north and west core edges under the camera and layer pins,
 # pin edges facing each other across the ingest and classify channel.
-set buffer_y [expr {$core_y1 - $buffer_height}]
+# The macro's origin snaps to the 0.048 um track grid, so it is rounded
+# down to stay inside the core.
+set buffer_y [expr {floor(($core_y1 - $buffer_height) / 0.048) * 0.048}]
 set buffer_x1 [expr {$core_x0 + $buffer_width + $tb_channel}]
 place_macro -macro_name [dict get $buffers 0] -location [list $core_x0 $buffer_y] -orientation MY
 place_macro -macro_name [dict get $buffers 1] -location [list $buffer_x1 $buffer_y] -orientation R0
