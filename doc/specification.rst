@@ -333,8 +333,9 @@ when a bank is not accessed.
 Floorplan
 ---------
 
-The outline was set at RTL freeze from the cell area of the first full
-run, flow-5, on the provisional 240 x 160 um outline. The macros take
+The RTL was frozen at commit 1eb94c4, and later changes need a reason from
+a report, a review or a failing test. The outline was set at that freeze
+from the cell area of the first full run, flow-5, on the provisional 240 x 160 um outline. The macros take
 13,853 um2 (eight banks of 33.25 x 46.8 um and two tile buffers of
 16.72 x 42.0 um). After the clock tree and its repair the standard cells,
 taps included, took 11,113 um2, and global routing and its repair were
@@ -343,7 +344,7 @@ allowed 3% more, so the cells come to 11,447 um2 and the core must hold
 the west and east and 2.16 um on the south and north, so a 1.5:1 die of
 width W has a core of (W - 2.16) x (W / 1.5 - 4.32). That gives a die of
 264.6 x 176.4 um (46,675 um2) and a core of 262.44 x 171.99 um
-(637 rows), 45,137 um2. The routed figures of both runs are in runs/.
+(637 rows), 45,137 um2. The runs that followed are recorded in runs/.
 
 ::
 
@@ -357,7 +358,7 @@ width W has a core of (W - 2.16) x (W / 1.5 - 4.32). That gives a die of
    +------+-------+------+-----------+------+-------+------+
    south pins: mesh and pix, at the middle
 
-The lane channels are 39.3 um wide and the middle region 26.2 um, from the
+The lane channels are 48.5 um wide and the middle region 32.5 um, from the
 die width less four bank columns. The camera, background and layers pins
 sit at the west end of the north edge, over the tile buffers, rather than
 west of centre, so that the fill pins run unbroken from the foreground

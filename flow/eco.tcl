@@ -73,7 +73,8 @@ if {$setup_slack < 0 || $hold_slack < 0} {
   global_route -end_incremental
   detailed_route \
     -output_drc $build_dir/reports/eco.drc.rpt -droute_end_iter 64 -verbose 1
-  filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+  filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L \
+    FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
   global_connect
   check_placement
 } else {

@@ -51,14 +51,14 @@ set buffer_width [ord::dbu_to_microns [[[$block findInst [dict get $buffers 0]] 
 set buffer_height [ord::dbu_to_microns [[[$block findInst [dict get $buffers 0]] getMaster] getHeight]]
 
 # Channel widths
-# The four bank columns take 4 x 33.25 = 133 um of the 237.816 um core,
-# which leaves 104.816 um for the fg lane channel, the middle region and the
+# The four bank columns take 4 x 33.25 = 133 um of the 262.44 um core,
+# which leaves 129.44 um for the fg lane channel, the middle region and the
 # bg lane channel. They are shared in proportion to the cell area each must
 # hold: 2,400 um2 for each sampler lane with its share of the compositor (the
 # synthesized warp_lanes is 4,823 um2) and 1,600 um2 for warp control and
-# coordinates. A lane channel is then 104.816 x 2400 / 6400 = 39.3 um, or
-# 3,680 um2 beside the 93.6 um columns, 65% filled by its lane; the middle
-# region keeps 26.2 um.
+# coordinates. A lane channel is then 129.44 x 2400 / 6400 = 48.5 um, or
+# 4,540 um2 beside the 93.6 um columns, about half filled by its lane; the
+# middle region keeps 32.5 um.
 set free_width [expr {$core_x1 - $core_x0 - 4 * $bank_width}]
 set lane_width [expr {floor($free_width * $lane_area / (2 * $lane_area + $middle_area) / 0.054) * 0.054}]
 set middle_width [expr {$free_width - 2 * $lane_width}]

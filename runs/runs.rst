@@ -2,8 +2,10 @@ Runs
 ====
 
 Each row is one run of the flow on the full RTL, at the SS corner (0.63 V,
-100 C) for setup and the FF corner for hold, with func.sdc, ideal clocks and
-placement parasitics. Hold is for information until the clock tree is built.
+100 C) for setup and the FF corner for hold, with func.sdc. Up to flow-4
+clocks are ideal and parasitics come from placement; later rows give the
+last stage reached, with the parasitics of that stage. Hold is for
+information until the clock tree is built.
 Area is standard-cell area including taps; the ten macros add 13,853 um2. DRC
 is not run before detailed routing. Figures that involve the SRAMs rest on
 their typical-only views and are estimates.
@@ -56,3 +58,30 @@ their typical-only views and are estimates.
      - not run
      - 9,295.8
      - :doc:`flow_4`
+   * - flow-5
+     - clock tree (global routing stopped)
+     - -190.1
+     - -6,862.4
+     - -1.5
+     - not finished
+     - not run
+     - 11,113
+     - :doc:`flow_5`
+   * - flow-6
+     - global routing (repair stopped)
+     - -37.0
+     - -152.2
+     - -8.9
+     - 0
+     - not run
+     - 10,674
+     - :doc:`flow_6`
+   * - flow-7
+     - detailed routing, global-route parasitics
+     - -399.5
+     - -59,079.7
+     - -175.4
+     - 0
+     - 4 router markers
+     - 10,663
+     - :doc:`flow_7`

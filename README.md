@@ -11,47 +11,60 @@ hold the tile buffers and the window banks.
 
 ![Placed design](doc/images/placement.png)
 
-The picture is the placed design of run flow-4 (240 x 160 um provisional
-outline): the eight window banks stand in four columns on the south edge,
+The picture is the placed design of run flow-7 on the final 264.6 x 176.4 um
+outline: the eight window banks stand in four columns on the south edge,
 each pair of columns around its lane channel, and the two tile buffers sit
 in the north-west corner under the camera and layer pins.
 
 ## Status
 
-The full-size RTL passes its testbench, and placed timing at SS is within
-5% of the period. The design is not signed off: the clock tree, scan,
-routing and the sign-off run are not built yet. Figures below come from
-the RTL of commit 04328c5, which has not changed since, and the runs named.
+The RTL is frozen at commit 1eb94c4, and the outline is fixed at
+264.6 x 176.4 um. Later RTL changes need a reason from a report, a review
+or a failing test. The design is not signed off. The full flow now runs to detailed routing,
+with scan, clock trees and the SRAMs' early clock branch, but no routed
+database has passed through the ECO round to GDS yet, and `make signoff`
+has not run to a verdict. Figures below come from the RTL of commit
+1eb94c4 and the runs named; the source checks from commit 646a2b9's
+testbench on that RTL.
+
+The block is one flat level, so the timing that `signoff` reports is the
+block's flat timing; there is no separate flat-timing script.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C | 889 ps | WNS -5.3 ps, TNS -5.7 ps after placement, ideal clocks | flow-4 |
-| hold, FF | 0 ps | -8.4 ps with ideal clocks (information only) | flow-4 |
-| register clock | 10 ns, asynchronous | constrained; crossings bounded with set_max_delay | `make early` |
-| modes | `func`, `shift` | both SDCs pass sign-off's early checks | `make early` |
-| full scan | 16 chains | not inserted yet | |
-| port budgets | 445, 355 ps and 4.5 ns | in the SDCs, held by sign-off's early checks | `make early` |
-| outline | 1.5:1 at 56% | provisional 240 x 160 um at 62.6% | flow-4 |
+| core clock, SS 0.63 V 100 C | 889 ps | after the clock tree WNS -36.1 ps, TNS -144.1 ps (six fill pin gate enables); on global-route parasitics WNS -399.5 ps | flow-7 |
+| hold, FF | 0 ps | -8.9 ps after the tree; -175.4 ps on global-route parasitics | flow-7 |
+| register clock | 10 ns, asynchronous | constrained; crossings listed for sign-off and bounded with set_max_delay | `make early` |
+| modes | `func`, `shift` | both SDCs pass sign-off's early checks | `make early-ci` |
+| full scan | 16 chains | 16 chains, 9,927 of 9,933 flops (the six reset synchronizer flops left out); shift simulation passes on a placed netlist | flow-5, `make check-scan` |
+| port budgets | 445, 355 ps and 4.5 ns | in the SDCs; only the fill pin gate enables miss after the tree | flow-7 |
+| outline | 1.5:1 at 56% | 264.6 x 176.4 um, 54.3% after the tree | flow-7 |
 | pin edges | north, south, east by interface | pass | `make check-floorplan` |
-| routing layers | M1 to M7, supply M8 and M9 | set in the flow; not routed yet | |
+| routing layers | M1 to M7, supply M8 and M9 | routed on M2 to M7 (first detailed routing: 4 router markers) | flow-7 |
 | static IR drop | 3% per rail | not run | |
-| SLVT share | 25% of cells at most | 0.1% after placement | flow-4 |
-| idle and decomposition power | 15% and 40% of full load | not run | |
-| flops behind clock gates | 90% at least | 99.8% (9,702 of 9,725) at synthesis | `make check-clock-gating` |
-| window read to pixel | 9 cycles at most | 7 cycles by the stage plan; first pair 11 cycles after the last fill beat, no extra cycle after a long stall | testbench `handoff` |
+| SLVT share | 25% of cells at most | 0.5% after the tree | flow-7 |
+| idle and decomposition power | 15% and 40% of full load | not measured on a routed netlist; a development run on an earlier synthesized netlist without parasitics gave 0.6% and 27.9% | `make check-power` |
+| flops behind clock gates | 90% at least | 99.8% at synthesis | `make check-clock-gating` |
+| window read to pixel | 9 cycles at most | 7 cycles at full rate, 8 at most with stalls | `make check-latency` |
 | output tile throughput | 384 cycles | 384 cycles | testbench `workload` |
 | layers tile throughput | 256 cycles | 256 cycles | testbench `workload` |
-| cells | about 50,000 | 68,660 at synthesis (`LANES` = 2) | `make synth` |
+| cells | about 50,000 | 62,855 at synthesis, 73,210 after the tree | `make synth`, flow-7 |
 
-Sign-off's source checks pass at commit 345f7ed: lock, design, the
-testbench's twelve runs (16 of 16 items), coverage (100% of lines, 99.6% of
-branches; the one branch left is the scan bypass of the core reset
-synchronizer), and mutants (28 of 30 caught overall, 18 of 20 in control
-logic, against bars of 85% and 70%). Four mutants survive: two lost resets
-(the output queue's tile counter and the fill writer's input valid), which
-no run from the bench's start states exposes, and two in the two-means
-divider and the cumulative histogram, which need tiles whose split lands
-exactly on those terms. Each still needs a better test.
+Sign-off's source checks pass on this RTL: the testbench's twelve runs
+(16 of 16 items), coverage (100% of lines and branches) and mutants (29 of
+30 overall and 19 of 20 in control logic, against bars of 85% and 70%).
+Three mutants survive. Two are lost resets (the output queue's
+`tile_done` and the fill writer's input valid) whose flops are cleared
+again within two edges by flops that do reset, far inside the 40 ns
+minimum reset, so no reset of the specified length shows them. The third
+sticks a reserved texel bit of the fill pin register (bit 59), which
+nothing reads.
+
+The own checks pass where they can run: four-state simulation with no
+control output unknown after reset (`check-x`), window-to-pixel latency
+(`check-latency`), clock-gated flop share, and the floorplan and scan
+chain check on the globally placed database; each fails on its bad case.
+
 Open items stand in [signoff/pending](signoff/pending) with their figures.
 
 ## Layout of the repository
@@ -61,21 +74,22 @@ Open items stand in [signoff/pending](signoff/pending) with their figures.
 | `rtl/` | SystemVerilog RTL, one module per file; top `tapiolite` |
 | `sim/` | behavioural models of the two SRAM macros and of the clock-gate cell |
 | `model/` | bit-exact reference model of both passes |
-| `tb/` | self-checking top-level testbench |
+| `tb/` | self-checking top-level testbench, and the benches of the own checks |
 | `constraints/` | SDC of the `func` and `shift` modes |
-| `flow/` | Yosys and OpenROAD scripts by stage |
+| `flow/` | Yosys and OpenROAD scripts by stage, from synthesis to GDS |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configuration, the specification's limits and the open items |
-| `doc/` | specification, interface, design review |
+| `doc/` | specification, interface, integration notes, design review |
 | `runs/` | table and records of the flow runs |
 | `tests/cases/` | inputs that the project's own checks must reject |
 
 ## Tools
 
-Yosys with read_slang, OpenROAD, Verilator 5, KLayout and the machine's
-`signoff` command, which is the project's sign-off: only its SIGNOFF PASS
-signs the design off. The ASAP7 platform files are read where they are
-installed (`$FLOW_HOME/platforms/asap7`).
+Yosys with read_slang, OpenROAD, Verilator 5, Icarus Verilog, KLayout and
+the machine's `signoff` command, which is the project's sign-off: only its
+SIGNOFF PASS signs the design off. The ASAP7 platform files are read where
+they are installed (`$FLOW_HOME/platforms/asap7`), and the GDS merge uses
+the flow's `util/def2stream.py` there.
 
 ## Commands
 
@@ -84,14 +98,24 @@ The test command, which `.ci/run` calls, is
     make ci
 
 It runs `signoff run signoff/tapiolite.toml --only lock,design,bench,coverage,mutants`,
-the flow through global placement with its constraint, macro, supply and
-floorplan checks, and `signoff run --early` on the placed database.
+the flow through global placement with its constraint, macro, supply,
+floorplan and scan-chain checks and their bad cases, the clock-gating,
+four-state, latency and SLVT checks with their bad cases, and
+`signoff run --early` on the globally placed database.
 
 | command | result |
 |---|---|
-| `make bench` | the testbench's eleven runs on the RTL, through `signoff` |
-| `make synth` | `build/flow/1_synth.v` |
-| `make place` | placed database `build/flow/place.odb`, reports and picture |
-| `make check-floorplan` | floorplan and layer plan of the placed design |
-| `make early` | sign-off's constraint and tap checks on the placed database |
-| `make check-clock-gating` | share of flops behind a clock gate in the synthesized netlist |
+| `make signoff` | the flow to GDS, `signoff run` with every check in both modes, and the own checks |
+| `make final` | routed database, DEF, SPEF and GDS in `build/flow/` |
+| `make place`, `make clock`, `make route`, `make eco` | the flow up to that stage |
+| `make bench`, `make mutants` | the testbench's twelve runs and the mutation check, through `signoff` |
+| `make check-floorplan` | outline, utilization, keep-outs, pin sides, macro orientation, routing layers and scan chains |
+| `make check-clock-gating` | share of flops behind a clock gate |
+| `make check-x` | four-state Icarus run: no control output unknown after reset |
+| `make check-latency` | window read to pixel port on the full-rate, stall and handoff runs |
+| `make check-slvt` | SLVT share of the cells of the final database |
+| `make check-scan` | shift through every chain of the final netlist |
+| `make check-power` | standard-cell power of the full-load, decomposition and idle runs |
+
+Each own check has a `-case` target that feeds it its bad input from
+`tests/cases/` and passes only if the check fails on it.
