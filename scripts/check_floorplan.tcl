@@ -84,7 +84,11 @@ if {![llength $problems]} {
   if {$gap < 8 || $gap > 12} {
     lappend problems "tile buffer pin edges are $gap um apart"
   }
-  if {[$west yMax] != [$core yMax] || [$east yMax] != [$core yMax]} {
+  # Flush means within one M4 track below the edge, since the origin sits on
+  # the track grid.
+  set track [ord::microns_to_dbu 0.048]
+  set north_gaps [list [expr {[$core yMax] - [$west yMax]}] [expr {[$core yMax] - [$east yMax]}]]
+  if {[lindex [lsort -integer $north_gaps] 0] < 0 || [lindex [lsort -integer $north_gaps] end] >= $track} {
     lappend problems "tile buffers are not flush with the north core edge"
   }
 }
