@@ -36,7 +36,7 @@ block's flat timing; there is no separate flat-timing script.
 | hold, FF | 0 ps | -8.9 ps after the tree; -175.4 ps on global-route parasitics | flow-7 |
 | register clock | 10 ns, asynchronous | constrained; crossings listed for sign-off and bounded with set_max_delay | `make early` |
 | modes | `func`, `shift` | both SDCs pass sign-off's early checks | `make early-ci` |
-| full scan | 16 chains | 16 chains, 9,927 of 9,933 flops (the six reset synchronizer flops left out); shift simulation passes on a placed netlist | flow-5, `make check-scan` |
+| full scan | 16 chains | 16 chains, 9,927 of 9,933 flops (the six reset synchronizer flops left out); the shift simulation passed on the placed netlist of the RTL of commit 73e871e (9,941 bits), not yet on a routed one | `make check-scan` |
 | port budgets | 445, 355 ps and 4.5 ns | in the SDCs; only the fill pin gate enables miss after the tree | flow-7 |
 | outline | 1.5:1 at 56% | 264.6 x 176.4 um, 54.3% after the tree | flow-7 |
 | pin edges | north, south, east by interface | pass | `make check-floorplan` |
