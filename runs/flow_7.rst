@@ -63,3 +63,9 @@ and stops the router after 16 iterations.
 CI found that the tile buffers of this floorplan lie 42 nm above the core
 (their origin snapped up to the track grid). The floorplan script now
 rounds down, and this run keeps the old floorplan.
+
+The second detailed routing, stopped after 16 iterations, took 67 minutes
+and ended with the same 4 router markers, 1,087,322 um of signal wire and
+921,163 vias. The antenna check found nothing (the kit has no antenna
+rules), and 686,852 filler cells were placed. Extraction, the ECO round,
+the GDS and the sign-off run were not reached in this session.

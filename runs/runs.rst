@@ -77,7 +77,7 @@ their typical-only views and are estimates.
      - 10,674
      - :doc:`flow_6`
    * - flow-7
-     - detailed routing, global-route parasitics
+     - detailed routing and filler (timing from global-route parasitics)
      - -399.5
      - -59,079.7
      - -175.4

@@ -20,9 +20,10 @@ in the north-west corner under the camera and layer pins.
 
 The RTL is frozen at commit 1eb94c4, and the outline is fixed at
 264.6 x 176.4 um. Later RTL changes need a reason from a report, a review
-or a failing test. The design is not signed off. The full flow now runs to detailed routing,
-with scan, clock trees and the SRAMs' early clock branch, but no routed
-database has passed through the ECO round to GDS yet, and `make signoff`
+or a failing test. The design is not signed off. The full flow now runs through detailed routing
+and filler, with scan, clock trees and the SRAMs' early clock branch, but
+the routed database (flow-7) has not passed through the ECO round to GDS
+yet, and `make signoff`
 has not run to a verdict. Figures below come from the RTL of commit
 1eb94c4 and the runs named; the source checks from commit 646a2b9's
 testbench on that RTL.
@@ -40,7 +41,7 @@ block's flat timing; there is no separate flat-timing script.
 | port budgets | 445, 355 ps and 4.5 ns | in the SDCs; only the fill pin gate enables miss after the tree | flow-7 |
 | outline | 1.5:1 at 56% | 264.6 x 176.4 um, 54.3% after the tree | flow-7 |
 | pin edges | north, south, east by interface | pass | `make check-floorplan` |
-| routing layers | M1 to M7, supply M8 and M9 | routed on M2 to M7 (first detailed routing: 4 router markers) | flow-7 |
+| routing layers | M1 to M7, supply M8 and M9 | routed on M2 to M7 with 4 router markers, 1,087,322 um of wire | flow-7 |
 | static IR drop | 3% per rail | not run | |
 | SLVT share | 25% of cells at most | 0.5% after the tree | flow-7 |
 | idle and decomposition power | 15% and 40% of full load | not measured on a routed netlist; a development run on an earlier synthesized netlist without parasitics gave 0.6% and 27.9% | `make check-power` |
