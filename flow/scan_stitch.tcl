@@ -80,9 +80,12 @@ foreach inst [$block getInsts] {
 }
 
 # Serpentine order, each first stage followed by its second
+# Band is the first key and position along the band the second: the stable
+# sort takes the second key first. (In the other order, up to flow-7, each
+# link ran across the core's height between bands.)
 proc chain_order {entries followers} {
   set order {}
-  foreach entry [lsort -integer -index 1 [lsort -integer -index 0 $entries]] {
+  foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $entries]] {
     set inst [lindex $entry 2]
     if {[dict exists $followers [$inst getName]]} {
       lappend order [list $inst [dict get $followers [$inst getName]]]
