@@ -20,6 +20,50 @@ foreach inst [$block getInsts] {
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_R -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R} \
   -sink_clustering_enable -repair_clock_nets
 
+# Tree buffers back to their loads
+# The builder's branch points can fall on an SRAM, and the buffer is then put
+# at the SRAM's nearest edge, up to 80 um from its loads (flow-7: 84 of 1,402
+# buffers more than 25 um from their loads' centroid). A buffer that drives
+# two or more pins and lies more than 20 um from their centroid moves to it;
+# the legalizer then finds the nearest free site. Six passes let a buffer's
+# centroid count its children where they end up.
+proc load_centroid {inst} {
+  set out {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} { set out [$iterm getNet] }
+  }
+  if {$out eq "" || $out eq "NULL"} { return {} }
+  set sum_x 0.0
+  set sum_y 0.0
+  set count 0
+  foreach iterm [$out getITerms] {
+    if {[$iterm getInst] eq $inst} continue
+    set box [[$iterm getInst] getBBox]
+    set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+    set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+    incr count
+  }
+  if {$count < 2} { return {} }
+  return [list [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]]
+}
+set relocated 0
+for {set pass 0} {$pass < 6} {incr pass} {
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf* [$inst getName]]} continue
+    set centroid [load_centroid $inst]
+    if {$centroid eq ""} continue
+    lassign $centroid x y
+    set box [$inst getBBox]
+    set center_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set center_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {abs($x - $center_x) + abs($y - $center_y) > [ord::microns_to_dbu 20.0]} {
+      $inst setLocation [expr {$x - [$box getDX] / 2}] [expr {$y - [$box getDY] / 2}]
+      incr relocated
+    }
+  }
+}
+puts "clock buffers moved to their loads: $relocated moves"
+
 # Root buffers at the clock pins
 # The builder puts each root buffer at the middle of its tree, which left the
 # port's BUFx2 driver a long wire and a 230 ps slew at the root. Beside the
@@ -32,6 +76,17 @@ foreach port {clk reg_clk} {
   }
 }
 detailed_placement
+set far 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf* [$inst getName]]} continue
+  set centroid [load_centroid $inst]
+  if {$centroid eq ""} continue
+  set box [$inst getBBox]
+  if {abs([lindex $centroid 0] - ([$box xMin] + [$box xMax]) / 2) + abs([lindex $centroid 1] - ([$box yMin] + [$box yMax]) / 2) > [ord::microns_to_dbu 25.0]} {
+    incr far
+  }
+}
+puts "clock buffers more than 25 um from their loads after legalization: $far"
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -66,13 +121,38 @@ set flop_arrival [expr {$total / $count}]
 # Each SRAM gets a BUFx4 beside its clock pin, fed from the tree net whose
 # arrival leaves the SRAM about 50 ps ahead of the flops at SS. That gives its
 # inputs the hold margin that the macros need and its read path setup margin.
+# Only buffers of the free-running tree serve as taps: a buffer behind a clock
+# gate would stop the SRAM's clock whenever that gate is closed (flow-8's
+# first tree hung seven SRAMs so, and sign-off's equivalence check caught
+# it on flow-7's).
+proc free_running {inst} {
+  set net [[$inst findITerm A] getNet]
+  while {1} {
+    if {[llength [$net getBTerms]]} {
+      return 1
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set cell [$driver getInst]
+    if {![string match BUF* [[$cell getMaster] getName]]} {
+      return 0
+    }
+    set net [[$cell findITerm A] getNet]
+  }
+}
 set macro_target [expr {$flop_arrival - 50.0}]
 set taps {}
 foreach inst [$block getInsts] {
   if {![string match clkbuf* [$inst getName]]} continue
+  if {![free_running $inst]} continue
   lassign [clock_arrival [$inst getName]/Y] clock arrival
   if {$clock ne "clk"} continue
   lappend taps [list $inst $arrival]
+}
+if {[llength $taps] == 0} {
+  error "no free-running clock buffer to tap"
 }
 
 # Tap nearest in arrival to the wanted one, with distance as a tie-break
