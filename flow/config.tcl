@@ -63,8 +63,8 @@ set site asap7sc7p5t
 set macro_halo 1.08
 set pin_edge_width 4.0
 set tb_channel 10.0
-set lane_area 2400
-set middle_area 1600
+set lane_area 1610
+set middle_area 1643
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
 

@@ -53,14 +53,16 @@ set buffer_height [ord::dbu_to_microns [[[$block findInst [dict get $buffers 0]]
 # Channel widths
 # The four bank columns take 4 x 33.25 = 133 um of the 262.44 um core,
 # which leaves 129.44 um for the fg lane channel, the middle region and the
-# bg lane channel. They are shared in proportion to the cell area each must
-# hold: 2,400 um2 for each sampler lane with its share of the compositor (the
-# synthesized warp_lanes is 4,823 um2) and 1,600 um2 for warp control and
-# coordinates. A lane channel is then 129.44 x 2400 / 6400 = 48.5 um, or
-# 4,540 um2 beside the 93.6 um columns, about half filled by its lane; the
-# middle region keeps 32.5 um.
+# bg lane channel. In flow-7 (after the tree) the band beside the columns
+# held 1,610 um2 of cells in each lane channel and 1,643 um2 in the middle
+# region; the middle region, 32.5 um wide, sat at the placement density while
+# the 48.5 um lane channels were a third full. Each lane channel keeps its two
+# 4 um pin-edge strips, and the rest is shared in proportion to those areas:
+# a lane channel is then 8 + 113.44 x 1610 / 4863 = 45.5 um and the middle
+# region 38.4 um, at equal density in both.
 set free_width [expr {$core_x1 - $core_x0 - 4 * $bank_width}]
-set lane_width [expr {floor($free_width * $lane_area / (2 * $lane_area + $middle_area) / 0.054) * 0.054}]
+set shared_width [expr {$free_width - 4 * $pin_edge_width}]
+set lane_width [expr {floor((2 * $pin_edge_width + $shared_width * $lane_area / (2 * $lane_area + $middle_area)) / 0.054) * 0.054}]
 set middle_width [expr {$free_width - 2 * $lane_width}]
 puts [format "channels: free %.2f um, lane %.2f um, middle %.2f um" $free_width $lane_width $middle_width]
 
@@ -72,13 +74,17 @@ set column_x [list \
   [expr {$core_x0 + $bank_width + $lane_width}] \
   [expr {$core_x0 + 2 * $bank_width + $lane_width + $middle_width}] \
   [expr {$core_x1 - $bank_width}]]
+# The upper bank stands six M4 tracks (0.288 um) above the lower one: stacked
+# flush, the access wire of the upper bank's lowest pin (rdata[0]) broke M4
+# spacing to the lower bank's obstruction (flow-7, four router markers).
+set bank_gap 0.288
 set columns {{fg0 fg2 MY} {fg1 fg3 R0} {bg0 bg2 MY} {bg1 bg3 R0}}
 foreach column $columns x $column_x {
   lassign $column upper lower orientation
   place_macro -macro_name [dict get $banks $lower] -location [list $x $core_y0] -orientation $orientation
-  place_macro -macro_name [dict get $banks $upper] -location [list $x [expr {$core_y0 + $bank_height}]] -orientation $orientation
+  place_macro -macro_name [dict get $banks $upper] -location [list $x [expr {$core_y0 + $bank_height + $bank_gap}]] -orientation $orientation
 }
-set bank_top [expr {$core_y0 + 2 * $bank_height}]
+set bank_top [expr {$core_y0 + 2 * $bank_height + $bank_gap}]
 
 # Tile buffers
 # Flush with the north and west core edges under the camera and layer pins,
