@@ -99,11 +99,16 @@ $(BUILD)/final.inputs: $(BUILD)/eco.odb $(SETTINGS) $(SDC) flow/final.tcl flow/i
 	$(stamp)
 $(BUILD)/final.odb: $(BUILD)/final.inputs
 	$(OPENROAD) -log $(BUILD)/final.log flow/final.tcl > /dev/null
-	cp $(BUILD)/eco.spef $(BUILD)/final.spef
 	@cat $(BUILD)/reports/final.metrics
+# The .lyt names every LEF (kit, standard cells of the three flavours and the
+# macros) relative to the DEF's folder: without the cell LEFs, KLayout places
+# flipped cells off their sites.
+LYT_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef $(KIT)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $(KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(KIT)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+  $(KIT)/lef/fakeram7_64x256.lef $(KIT)/lef/fakeram_256x64.lef
 $(BUILD)/final.gds: $(BUILD)/final.odb
-	sed 's|<lef-files>.*</lef-files>|<lef-files>$(KIT)/lef/asap7_tech_1x_201209.lef</lef-files><lef-files>$(KIT)/lef/fakeram7_64x256.lef</lef-files><lef-files>$(KIT)/lef/fakeram_256x64.lef</lef-files>|' \
-	  $(KIT)/KLayout/asap7.lyt > $(BUILD)/klayout.lyt
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT)/KLayout/asap7.lyt \
+	  --output $(BUILD)/klayout.lyt --lef-files $(LYT_LEFS) --reference-dir $(BUILD)
 	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=tapiolite -rd in_def=$(BUILD)/final.def \
 	  -rd in_files="$(KIT)/gds/asap7sc7p5t_28_R_220121a.gds $(KIT)/gds/asap7sc7p5t_28_L_220121a.gds $(KIT)/gds/asap7sc7p5t_28_SL_220121a.gds" \
 	  -rd seal_file="" -rd out_file=$@ -rd tech_file=$(BUILD)/klayout.lyt -rd layer_map="" \
@@ -178,13 +183,15 @@ ci:
 
 # Full sign-off from a clean checkout: the flow to GDS, every check of the
 # sign-off command in both modes, then the project's own checks. Each part
-# runs to its end; the target fails if any of them failed.
+# runs to its end; the target fails if any of them failed. The run's figures
+# are compared with runs/signoff.csv; SIGNOFF_RECORD=--record writes them
+# there instead.
 OWN_CHECKS := check-floorplan check-clock-gating check-slvt check-x check-latency check-scan check-power
 .PHONY: signoff own-checks
 signoff: $(BUILD)/final.gds
 	@mkdir -p build/signoff
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_CORES) --out build/signoff/full 2>&1 | tee build/signoff/full.log; \
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out build/signoff/full 2>&1 | tee build/signoff/full.log; \
 	test $${PIPESTATUS[0]} -eq 0 || status=1; \
 	$(MAKE) -k own-checks CHECK_DB=$(BUILD)/final.odb || status=1; \
 	exit $$status
