@@ -777,8 +777,8 @@ module tapiolite_tb;
     if (quiet && (cam_ready || bg_ready || fill_ready || mesh_ready || layer_valid || pix_valid))
       report_error($sformatf("a core stream offers or accepts a beat while the core is in reset (ready cam %b bg %b fill %b mesh %b, valid layer %b pix %b)",
                              cam_ready, bg_ready, fill_ready, mesh_ready, layer_valid, pix_valid));
-    if (checks_on && scan_out !== 16'h0000)
-      report_error($sformatf("scan_out is %h, expected 0", scan_out));
+    // scan_out carries the last flop of each chain once the chains are
+    // stitched, and has no functional meaning, so it is not checked here.
 
     // Beats that moved
     if (cam_move) begin
