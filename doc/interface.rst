@@ -596,7 +596,7 @@ follow the pin with no synchronizer delay.
 
 Each of the 16 scan chains runs from ``scan_in[k]`` to ``scan_out[k]``.
 Chains 0 to 14 hold the ``clk`` flops and chain 15 the ``reg_clk`` flops.
-Every flop is scanned except the three flops of each reset synchronizer. The
+Every flop is scanned except the two flops of each reset synchronizer. The
 scan flop has only an inverted output, so each link of a chain inverts.
 Outside scan shift, ``scan_out[k]`` shows the last flop of chain ``k`` and
 has no functional meaning; the RTL, before the chains are stitched, ties it

@@ -116,12 +116,15 @@ synchronized, the AND gates on every ``*_valid``, ``*_ready`` and
 paths. The AND still matters because it drops a port one cycle before the
 port's own flop has been cleared by the synchronous reset.
 
-Each synchronizer has two second-stage flops that sample the same first
-stage, so they agree in every cycle. One drives the reset tree and the
-other only the port gates of its domain. A shared flop would put the
-buffer tree of every synchronous reset in the domain into the output
-budget of each port. The two flops are kept apart in synthesis, which
-would otherwise merge them.
+Each synchronizer's second flop drives both the reset tree and the port
+gates of its domain. Up to flow-7 the synchronizer had two second-stage
+copies, one for the reset tree and one for the port gates, so that the
+buffer tree of every synchronous reset stayed out of the port budgets. The
+sign-off crossing check on flow-7 rejected that: a first stage that goes
+metastable and settles late can be taken by one copy a cycle before the
+other, so the two copies do not agree in every cycle. From flow-8 the
+first stage feeds one flop, and placement buffers the reset tree and the
+port gates as two branches of that flop's net.
 
 Every other flop is reset synchronously or not at all, so every flop but
 the synchronizers can become an SDFH scan flop, which has no reset pin. A
@@ -358,8 +361,16 @@ width W has a core of (W - 2.16) x (W / 1.5 - 4.32). That gives a die of
    +------+-------+------+-----------+------+-------+------+
    south pins: mesh and pix, at the middle
 
-The lane channels are 48.5 um wide and the middle region 32.5 um, from the
-die width less four bank columns. The camera, background and layers pins
+The four bank columns leave 129.44 um of the core's width to the two lane
+channels and the middle region. Up to flow-7 it was shared by estimated
+areas (2,400 um2 a lane, 1,600 um2 for the middle), which gave lane
+channels of 48.5 um and a middle region of 32.5 um. After flow-7's tree the
+band beside the columns held 1,610 um2 of cells in each lane channel and
+1,643 um2 in the middle region, which sat at the placement density while
+the lane channels were a third full. Each lane channel keeps its two 4 um
+pin-edge strips, and the other 113.44 um are now shared in proportion to
+those measured areas: lane channels of 8 + 113.44 x 1,610 / 4,863 = 45.5 um
+and a middle region of 38.4 um, at equal density. The camera, background and layers pins
 sit at the west end of the north edge, over the tile buffers, rather than
 west of centre, so that the fill pins run unbroken from the foreground
 channel to the background channel.
@@ -380,7 +391,14 @@ Clock trees
 Both trees are built by OpenROAD's tree builder on the placed design, from
 BUFx4 and BUFx8 with a BUFx12f root, and the builder balances the branches
 behind the 147 clock gates with delay buffers. Clock wires are
-estimated on M5, since clock nets route on M4 to M7. The builder places each
+estimated on M5, since clock nets route on M4 to M7. The builder's branch
+points can fall on an SRAM; the buffer is then put at the SRAM's nearest
+edge, which in flow-7 left 84 of 1,402 tree buffers more than 25 um from
+their loads and gave the worst hold path a 473 ps clock slew. Every tree
+buffer that drives two or more pins and lies more than 20 um from their
+centroid is therefore moved to it before legalization (six passes, so that
+a buffer sees its children where they end up); in flow-8 one buffer stayed
+more than 25 um away. The builder places each
 root buffer at the middle of its tree. That left the port's BUFx2 driver (the
 SDC's) a long wire and a 230 ps slew at the root, so the root buffer is
 moved beside its clock pin.
@@ -413,21 +431,49 @@ Scan
 The block has sixteen chains, fifteen on ``clk`` and one on ``reg_clk``, so
 no chain mixes clocks and no lockup latch is needed. Synthesis maps every
 flop to DFFHQN, and the floorplan stage rebuilds each one as an SDFH of the
-same drive under the same name, with SE on ``scan_en``. The six flops of the
+same drive under the same name, with SE on ``scan_en``. The four flops of the
 two reset synchronizers stay DFFHQN, because a scan path into them would
-defeat the synchronizer (``u_rst_core`` and ``u_rst_reg``: ``u_sync.stage_1_q_reg``,
-``rst_sampled_reg`` and ``port_rst_sampled_reg``).
+defeat the synchronizer (``u_rst_core`` and ``u_rst_reg``:
+``u_sync.stage_1_q_reg`` and ``u_sync.stage_2_q_reg``).
 
 The chains are stitched after global placement. The ``clk`` flops are
-ordered along a serpentine of 5.4 um bands across the core and cut into
-fifteen chains of 656 or 657 flops, and the 79 ``reg_clk`` flops make
+ordered along a serpentine of 5.4 um horizontal bands across the core (by
+band, then along the band, west to east in even bands and back in odd ones)
+and cut into fifteen chains of 656 or 657 flops, and the 79 ``reg_clk`` flops make
 chain 15. The first stage of each other synchronizer (request, acknowledge
 and core reset level) is always followed in its chain by its own second
 stage, so its output still feeds only that flop. SDFH has only an inverted
 output, so every link inverts, and each ``scan_out`` is driven by a buffer
-from the last flop of its chain.
+from the last flop of its chain. Up to flow-7 the two sort keys were
+applied in the wrong order, so the chains ran along columns and each link
+crossed the core's height (mean link 35.8 um, 354,781 um of scan wire in
+all); from flow-8 the mean link is about 2 um (19,752 um in all), and the
+floorplan check holds the mean under 10 um and every link under 200 um.
 
 In the functional mode ``scan_en`` is held at 0 by case analysis. The flow
 itself leaves it free, so that hold repair sees the scan paths, and bounds
 its paths at about the shift period (11 core cycles). Sign-off times it in
 the shift mode at 10 ns with 4.0 ns outside.
+
+Routing and closure
+-------------------
+
+Global routing runs on M2 to M7 (clock nets on M4 to M7) with every
+layer's capacity reduced by a quarter. The placement estimate counts
+0.17 fF/um along each net's Steiner tree, which proved optimistic for long
+nets, so timing is repaired once more on the global router's parasitics:
+slew and capacitance, setup, hold at FF with a 5 ps margin, and setup
+again. The repaired nets keep their estimate during the repair (the router
+updates each one, which costs about twenty minutes on hold), and the whole
+design is then routed globally again. Detailed routing stops after 16
+iterations; the database is written before filler, and filler of all three
+flavours fills the rows.
+
+The ECO round extracts the routed database and repairs what the extracted
+parasitics show: it delays the clock of a gate whose enable misses setup,
+repairs setup, hold and setup again, and routes the changed nets
+incrementally. The final stage renames any net that carries a port's name
+without being that port's net (the shared tie-low net was called
+``scan_out[0]``, which a netlist would join to the port), writes the DEF and
+extracts the final parasitics; the GDS is merged by KLayout from the DEF
+with every LEF named.
