@@ -39,7 +39,8 @@ foreach inst [$block getInsts] {
 }
 
 # Macro orientations and columns
-# Banks stand in four columns of two, flush with the south core edge, each
+# Banks stand in four columns of two (the upper bank at most 0.5 um above
+# the lower one), flush with the south core edge, each
 # column's pin edge facing its lane channel; tile buffers flush with the
 # north core edge, pin edges facing each other about 10 um apart.
 set problems {}
@@ -64,7 +65,8 @@ if {![llength $problems]} {
   foreach upper {fg0 fg1 bg0 bg1} lower {fg2 fg3 bg2 bg3} {
     set top [[dict get $macros $upper] getBBox]
     set bottom [[dict get $macros $lower] getBBox]
-    if {[$top xMin] != [$bottom xMin] || [$bottom yMin] != [$core yMin] || [$top yMin] != [$bottom yMax]} {
+    set gap [expr {[$top yMin] - [$bottom yMax]}]
+    if {[$top xMin] != [$bottom xMin] || [$bottom yMin] != [$core yMin] || $gap < 0 || $gap > 500} {
       lappend problems "$upper over $lower is not a column flush with the south core edge"
     }
     lappend column_x [$top xMin]
@@ -279,7 +281,10 @@ verdict "scan plan" $problems
 # Each chain runs from scan_in[k] to scan_out[k] through buffers, inverters
 # and hold cells only, on one clock (chain 15 on reg_clk, the rest on clk),
 # and no chain ends on a synchronizer's first stage. Every scan flop is on
-# exactly one chain.
+# exactly one chain. Links are short: the chains follow the placement, so
+# the mean distance between a flop and the next is under 10 um, and no link
+# is longer than 200 um (a band runs 262 um across the core; the sparse east
+# of the north band leaves a few links of up to 154 um).
 proc clock_port {iterm} {
   set net [$iterm getNet]
   for {set depth 0} {$depth < 64} {incr depth} {
@@ -326,6 +331,10 @@ proc scan_loads {net} {
 set problems {}
 set on_chain {}
 set chain_lengths {}
+set link_limit 200.0
+set link_total 0.0
+set link_count 0
+set link_longest 0.0
 for {set chain 0} {$chain < 16} {incr chain} {
   set expected [expr {$chain == 15 ? "reg_clk" : "clk"}]
   set bterm [$block findBTerm "scan_in\[$chain\]"]
@@ -362,6 +371,19 @@ for {set chain 0} {$chain < 16} {incr chain} {
       lappend problems "chain $chain: [$load getName] is clocked by $clock"
     }
     incr length
+    if {$last ne ""} {
+      lassign [$last getLocation] last_x last_y
+      lassign [$load getLocation] load_x load_y
+      set link [ord::dbu_to_microns [expr {abs($load_x - $last_x) + abs($load_y - $last_y)}]]
+      set link_total [expr {$link_total + $link}]
+      incr link_count
+      if {$link > $link_limit} {
+        lappend problems [format "chain %d: link of %.1f um from %s to %s" $chain $link [$last getName] [$load getName]]
+      }
+      if {$link > $link_longest} {
+        set link_longest $link
+      }
+    }
     set last $load
     set loads [scan_loads [[$load findITerm QN] getNet]]
   }
@@ -373,6 +395,15 @@ foreach inst [$block getInsts] {
   }
 }
 puts "chain lengths: $chain_lengths"
+if {$link_count == 0} {
+  lappend problems "no scan links traced"
+} else {
+  set link_mean [expr {$link_total / $link_count}]
+  puts [format "scan links: %d, mean %.2f um, longest %.1f um, total %.0f um" $link_count $link_mean $link_longest $link_total]
+  if {$link_mean > 10.0} {
+    lappend problems [format "mean scan link %.2f um is over 10 um" $link_mean]
+  }
+}
 verdict "scan chains" $problems
 
 puts "check_floorplan: [expr {$failures ? "FAIL" : "PASS"}]"
