@@ -434,7 +434,7 @@ flop to DFFHQN, and the floorplan stage rebuilds each one as an SDFH of the
 same drive under the same name, with SE on ``scan_en``. The four flops of the
 two reset synchronizers stay DFFHQN, because a scan path into them would
 defeat the synchronizer (``u_rst_core`` and ``u_rst_reg``:
-``u_sync.stage_1_q_reg`` and ``u_sync.stage_2_q_reg``).
+``u_sync.stage_1_q_reg`` and ``rst_sampled_reg``).
 
 The chains are stitched after global placement. The ``clk`` flops are
 ordered along a serpentine of 5.4 um horizontal bands across the core (by
