@@ -142,6 +142,17 @@ proc free_running {inst} {
     set net [[$cell findITerm A] getNet]
   }
 }
+# Whether a clock input pin hangs on the free-running tree
+proc free_running_pin {iterm} {
+  set net [$iterm getNet]
+  if {[llength [$net getBTerms]]} { return 1 }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} { return 0 }
+  set cell [$driver getInst]
+  if {![string match BUF* [[$cell getMaster] getName]]} { return 0 }
+  return [free_running $cell]
+}
+
 set macro_target [expr {$flop_arrival - 50.0}]
 set taps {}
 foreach inst [$block getInsts] {
@@ -225,6 +236,187 @@ foreach {macro buffer tap} $branches {
   puts [format "%s clock at %.1f ps, %.1f ps ahead of the flops' mean %.1f ps" \
     [$macro getName] $arrival [expr {$flop_arrival - $arrival}] $flop_arrival]
 }
+
+# Port registers near the mean arrival
+# Sign-off wants the registers on port paths clocked within 5% of the period
+# (44.45 ps) of the mean, at every corner, because the port budgets count from
+# that mean. The tree builder balances gated branches coarsely: on flow-8's
+# first tree the 905 port flops spread from 56 ps before to 74 ps after the
+# mean at SS (the sixteen fill pin groups, each behind its own gate, spread
+# over 113 ps, because the builder hung their gates at tree levels from 409
+# to 540 ps). A gate whose port flops are more than 30 ps off on average has
+# its clock pin hung on another free-running tree buffer within 40 um that
+# brings them to within 15 ps; four rounds, each measured afresh. Ungated
+# port flops are left where they are: hung on an upper tree level, one
+# flop got a 66 ps clock slew and a 50 ps hold miss that repair could not
+# mend.
+proc clock_driver {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} { return "NULL" }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} { return "NULL" }
+  return [$driver getInst]
+}
+
+# The gate above a flop's clock pin, or "" where the flop's clock is free-running
+proc clock_gate_of {inst} {
+  set cell [clock_driver [$inst findITerm CLK]]
+  while {$cell ne "NULL"} {
+    set master [[$cell getMaster] getName]
+    if {[string match ICG* $master]} { return $cell }
+    if {![string match BUF* $master]} { return "" }
+    set cell [clock_driver [$cell findITerm A]]
+  }
+  return ""
+}
+
+proc port_flops {} {
+  set block [ord::get_db_block]
+  set inputs {}
+  foreach port [all_inputs -no_clocks] {
+    if {[regexp {^(scan_|rst_n|reg_rst_n)} [get_full_name $port]]} continue
+    lappend inputs $port
+  }
+  set insts {}
+  foreach path_end [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+    set inst [[$path_end pin] instance]
+    if {$inst ne "NULL"} {
+      dict set insts [sta::sta_to_db_inst $inst] 1
+    }
+  }
+  with_output_to_variable report [list report_checks -to [all_outputs] -path_delay max \
+    -group_path_count 100000 -endpoint_path_count 64 -unique_paths_to_endpoint -format short]
+  foreach line [split $report "\n"] {
+    if {[regexp {^Startpoint: (\S+)} $line -> name]} {
+      set inst [get_cells -quiet [string map {[ \\[ ] \\]} $name]]
+      if {$inst ne ""} {
+        dict set insts [sta::sta_to_db_inst $inst] 1
+      }
+    }
+  }
+  set flops {}
+  foreach inst [dict keys $insts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {![string match *DFF* $master] && ![string match SDF* $master]} continue
+    lassign [clock_arrival $name/CLK] clock arrival
+    if {$clock ne "clk"} continue
+    lappend flops $inst
+  }
+  return $flops
+}
+
+proc clock_taps {} {
+  set taps {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match clkbuf* [$inst getName]]} continue
+    if {![free_running $inst]} continue
+    lassign [clock_arrival [$inst getName]/Y] clock arrival
+    if {$clock ne "clk"} continue
+    lappend taps [list $inst $arrival]
+  }
+  return $taps
+}
+
+# Hang a clock input pin on a nearby free-running buffer whose arrival
+# corrects the error. Only buffers within 40 um serve, so that the new wire
+# adds little delay or slew to the pin and to the buffer's other loads.
+proc rehang {iterm error taps} {
+  set driver [clock_driver $iterm]
+  if {$driver eq "NULL"} { return 0 }
+  lassign [clock_arrival [$driver getName]/Y] clock now
+  lassign [[$iterm getInst] getLocation] x y
+  set near {}
+  foreach tap $taps {
+    lassign [[lindex $tap 0] getLocation] tap_x tap_y
+    if {[ord::dbu_to_microns [expr {abs($tap_x - $x) + abs($tap_y - $y)}]] <= 40.0} {
+      lappend near $tap
+    }
+  }
+  if {![llength $near]} { return 0 }
+  set tap [pick_tap $near [expr {$now - $error}] $x $y]
+  set tap_net [[[lindex $tap 0] findITerm Y] getNet]
+  if {$tap_net eq [$iterm getNet]} { return 0 }
+  $iterm disconnect
+  $iterm connect $tap_net
+  return 1
+}
+
+# Mean error of a group of flops against the flops' mean
+proc group_error {flops mean} {
+  set sum 0.0
+  foreach inst $flops {
+    lassign [clock_arrival [$inst getName]/CLK] clock arrival
+    set sum [expr {$sum + $arrival}]
+  }
+  return [expr {$sum / [llength $flops] - $mean}]
+}
+
+estimate_parasitics -placement
+set port_flop_list [port_flops]
+set gates {}
+set free_flops {}
+foreach inst $port_flop_list {
+  set gate [clock_gate_of $inst]
+  if {$gate eq ""} {
+    lappend free_flops $inst
+  } elseif {[free_running_pin [$gate findITerm CLK]]} {
+    dict lappend gates [$gate getName] $inst
+  }
+}
+puts [format "port flops on clk: %d (%d behind %d gates, %d free-running)" \
+  [llength $port_flop_list] [expr {[llength $port_flop_list] - [llength $free_flops]}] \
+  [dict size $gates] [llength $free_flops]]
+
+proc port_spread {flops mean} {
+  set worst 0.0
+  set over 0
+  foreach inst $flops {
+    lassign [clock_arrival [$inst getName]/CLK] clock arrival
+    set error [expr {$arrival - $mean}]
+    if {abs($error) > abs($worst)} { set worst $error }
+    if {abs($error) > 44.45} { incr over }
+  }
+  return [list $over $worst]
+}
+lassign [port_spread $port_flop_list $flop_arrival] over worst
+puts [format "port flops before balancing: %d beyond 44.45 ps of the mean %.1f ps, worst %.1f ps" $over $flop_arrival $worst]
+# A move that leaves its group further off than before is taken back.
+set block [ord::get_db_block]
+set items {}
+dict for {gate_name flops} $gates {
+  lappend items [[$block findInst $gate_name] findITerm CLK] $flops 30.0
+}
+for {set round 0} {$round < 4} {incr round} {
+  set taps [clock_taps]
+  set moved {}
+  foreach {iterm flops limit} $items {
+    set error [group_error $flops $flop_arrival]
+    if {abs($error) <= $limit} continue
+    set old_net [$iterm getNet]
+    # Brought to within 15 ps of the mean, not onto it, so that the moves stay small
+    set correction [expr {$error > 0 ? $error - 15.0 : $error + 15.0}]
+    if {[rehang $iterm $correction $taps]} {
+      lappend moved $iterm $flops $old_net $error
+    }
+  }
+  estimate_parasitics -placement
+  set kept 0
+  foreach {iterm flops old_net old_error} $moved {
+    if {abs([group_error $flops $flop_arrival]) > abs($old_error) - 5.0} {
+      $iterm disconnect
+      $iterm connect $old_net
+    } else {
+      incr kept
+    }
+  }
+  estimate_parasitics -placement
+  lassign [port_spread $port_flop_list $flop_arrival] over worst
+  puts [format "port flops after round %d (%d pins moved, %d kept): %d beyond 44.45 ps, worst %.1f ps" \
+    $round [expr {[llength $moved] / 4}] $kept $over $worst]
+  if {$kept == 0} break
+}
+
 write_db $build_dir/clock_tree.odb
 
 # Repair with the built tree
