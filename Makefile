@@ -113,7 +113,7 @@ $(BUILD)/final.gds: $(BUILD)/final.odb
 	  -rd in_files="$(KIT)/gds/asap7sc7p5t_28_R_220121a.gds $(KIT)/gds/asap7sc7p5t_28_L_220121a.gds $(KIT)/gds/asap7sc7p5t_28_SL_220121a.gds" \
 	  -rd seal_file="" -rd out_file=$@ -rd tech_file=$(BUILD)/klayout.lyt -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/gds.log 2>&1
-	klayout -b -r flow/image.py -rd def_file=$(BUILD)/final.def -rd png=$(BUILD)/final.png
+	klayout -b -r flow/route_image.py -rd def_file=$(BUILD)/final.def -rd png=$(BUILD)/final.png
 
 # Constraints, macros and supplies of a database (default: global placement)
 CHECK_STAGE ?= place_global
