@@ -25,14 +25,65 @@ if {$setup_slack < 0 || $hold_slack < 0} {
   }
 
   remove_fillers
+  # The incremental global-route session follows each change that repair
+  # makes; without it the first pin swap crashed in the router's change
+  # tracking (flow-9). On flow-8's routed database the first setup repair in
+  # this session stopped with RSZ-0074 (the resizer found a net's global
+  # route to reach 1 of its 17 pins), also after a fresh global route and
+  # with placement estimates; a repair that stops is reported below and the
+  # stage goes on.
   global_route -start_incremental
 
   # Late clocks for gates whose enable misses setup
   # A gate enabled from an input port has its clock well ahead of the flops'
   # mean, which the port budget counts from. A BUFx4 in front of its clock
   # pin moves the gate and its own flops later, which their input paths
-  # also welcome; at most three rounds.
+  # also welcome; at most three rounds. Sign-off wants port flops within
+  # 44.45 ps of the flops' mean, so a gate gets a buffer only while its
+  # latest flop stays 20 ps inside that (flow-7's three unguarded rounds
+  # left fill pin flops 147 ps late).
+  proc rise_arrival {pin} {
+    with_output_to_variable report [list report_arrival -scene ss [get_pins $pin]]
+    foreach line [split $report "\n"] {
+      if {[regexp {^\((\S+) \^\) r [-0-9.]+:([-0-9.]+)} $line -> clock arrival]} {
+        return [list $clock $arrival]
+      }
+    }
+    return {}
+  }
+  proc gate_flops {gate} {
+    set flops {}
+    set nets [list [[$gate findITerm GCLK] getNet]]
+    while {[llength $nets]} {
+      set net [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set cell [$iterm getInst]
+        set master [[$cell getMaster] getName]
+        if {[string match BUF* $master]} {
+          lappend nets [[$cell findITerm Y] getNet]
+        } elseif {[string match *DFF* $master] || [string match SDF* $master]} {
+          lappend flops $cell
+        }
+      }
+    }
+    return $flops
+  }
+  set total 0.0
+  set count 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match *DFF* $master] && ![string match SDF* $master]} continue
+    lassign [rise_arrival [$inst getName]/CLK] clock arrival
+    if {$clock ne "clk"} continue
+    set total [expr {$total + $arrival}]
+    incr count
+  }
+  set flop_mean [expr {$total / $count}]
+  puts [format "ECO: mean clk arrival at the flops %.1f ps at SS" $flop_mean]
   set added 0
+  set held 0
   for {set round 0} {$round < 3} {incr round} {
     set late {}
     foreach inst [$block getInsts] {
@@ -43,21 +94,33 @@ if {$setup_slack < 0 || $hold_slack < 0} {
       }
     }
     foreach inst $late {
+      set latest -1e9
+      foreach flop [gate_flops $inst] {
+        lassign [rise_arrival [$flop getName]/CLK] clock arrival
+        if {$arrival > $latest} { set latest $arrival }
+      }
+      if {$latest > $flop_mean + 44.45 - 20.0} {
+        incr held
+        continue
+      }
       set clock_pin [get_pins [$inst getName]/CLK]
       insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins $clock_pin \
         -buffer_name eco_clock_delay_$added -net_name eco_clock_delay
       incr added
     }
   }
+  puts "ECO: $held gate delays held back for their flops' skew"
   puts "ECO: $added clock delay buffers"
 
-  repair_timing -setup -repair_tns 100
-  # Hold repair stops at its buffer limit (RSZ-0060) rather than flood the
-  # routed design; what it leaves is reported and judged at sign-off.
-  if {[catch {repair_timing -hold -hold_margin 2} message]} {
-    puts "ECO: hold repair stopped: $message"
+  # A repair that stops (hold repair at its buffer limit, RSZ-0060, on
+  # flow-7) keeps what it has done; the stage goes on, and what is left is
+  # reported and judged at sign-off.
+  foreach step {{repair_timing -setup -repair_tns 100} {repair_timing -hold -hold_margin 2}
+    {repair_timing -setup -repair_tns 100}} {
+    if {[catch $step message]} {
+      puts "ECO: '$step' stopped: $message"
+    }
   }
-  repair_timing -setup -repair_tns 100
   detailed_placement
 
   # Nets of new, resized or moved cells lose their wires and are routed again.
