@@ -113,8 +113,12 @@ severity, the fix, and the testbench run (``+test=NAME`` of
      - serious
      - Reset assertion is synchronized too, and the port AND gates are
        driven from the synchronizer flop and timed normally. The reset's
-       minimum length includes the assertion delay.
-     - ``reset_core``, ``reset_both``, and setup timing of the port paths
+       minimum length includes the assertion delay. Up to flow-7 the port
+       gates had a second-stage flop of their own beside the reset tree's;
+       sign-off's crossing check on flow-7 rejected a first stage that feeds
+       two flops, and from flow-8 one second-stage flop drives both.
+     - ``reset_core``, ``reset_both``, setup timing of the port paths, and
+       sign-off's ``crossings`` check (flow-8)
    * - C2
      - A depth range or blend shift written during traffic takes effect in
        the middle of a tile.

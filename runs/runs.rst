@@ -85,3 +85,21 @@ their typical-only views and are estimates.
      - 4 router markers
      - 10,663
      - :doc:`flow_7`
+   * - flow-8
+     - GDS and sign-off (routed database, ECO stopped; sign-off timing)
+     - -72.5
+     - -5,554
+     - -23.6
+     - 0
+     - 106 (M6.W.2)
+     - 10,821
+     - :doc:`flow_8`
+   * - flow-9
+     - GDS (routed database, ECO stopped; final-stage timing)
+     - -52.4
+     - -1,351.8
+     - -29.6
+     - 0
+     - not judged
+     - 10,835
+     - :doc:`flow_9`
