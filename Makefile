@@ -179,6 +179,7 @@ ci:
 	$(MAKE) ci-flow
 	$(MAKE) check-clock-gating check-clock-gating-case
 	$(MAKE) check-x check-x-case check-latency check-latency-case check-slvt-case
+	$(MAKE) check-shift-reset check-shift-reset-case
 	$(MAKE) early-ci
 
 # Full sign-off from a clean checkout: the flow to GDS, every check of the
@@ -186,7 +187,7 @@ ci:
 # runs to its end; the target fails if any of them failed. The run's figures
 # are compared with runs/signoff.csv; SIGNOFF_RECORD=--record writes them
 # there instead.
-OWN_CHECKS := check-floorplan check-clock-gating check-slvt check-x check-latency check-scan check-power
+OWN_CHECKS := check-floorplan check-clock-gating check-slvt check-x check-latency check-shift-reset check-scan check-power
 .PHONY: signoff own-checks
 signoff: $(BUILD)/final.gds
 	@mkdir -p build/signoff
@@ -219,6 +220,22 @@ check-x-case:
 	  echo "tests/cases/x_reset_sync_lost.sv: caught"; grep -m 3 "^ERROR" $(BUILD)/x_check_case/x_check.log; \
 	else \
 	  echo "tests/cases/x_reset_sync_lost.sv: not caught"; exit 1; \
+	fi
+
+# Proof behind the shift-mode hold exception on the reset synchronizers
+.PHONY: check-shift-reset check-shift-reset-case
+check-shift-reset:
+	@mkdir -p $(BUILD)
+	yosys -q -l $(BUILD)/shift_reset.log -c scripts/prove_shift_reset.tcl > /dev/null
+	@grep "SHIFT RESET PROOF PASS" $(BUILD)/shift_reset.log
+
+check-shift-reset-case:
+	@mkdir -p $(BUILD)
+	@if RESET_SYNC_RTL=tests/cases/reset_sync_port_unbypassed.sv yosys -q -l $(BUILD)/shift_reset_case.log \
+	  -c scripts/prove_shift_reset.tcl > /dev/null 2>&1; then \
+	  echo "tests/cases/reset_sync_port_unbypassed.sv: not caught"; exit 1; \
+	else \
+	  echo "tests/cases/reset_sync_port_unbypassed.sv: caught"; grep -m 1 "ERROR" $(BUILD)/shift_reset_case.log; \
 	fi
 
 # SLVT share of the logic cells of the final database

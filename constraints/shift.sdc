@@ -54,6 +54,16 @@ set_input_delay {*}$register_clock -min 0 $register_inputs
 set_output_delay {*}$register_clock -max 4000 $register_outputs
 set_output_delay {*}$register_clock -min 0 $register_outputs
 
+# Reset synchronizers: with scan_mode = 1, rst and port_rst follow the reset
+# pins past both flops (rtl/reset_sync.sv), so whatever the first stages
+# capture in shift reaches no register and no output, and their hold from
+# the pins is false here. Proof: scripts/prove_shift_reset.tcl (make
+# check-shift-reset), with a bad case that it rejects. The pins' hold to every
+# other register stays timed.
+set_false_path -hold -from [get_ports rst_n] -to [get_pins {u_rst_core.u_sync.stage_1_q_reg/D}]
+# Same proof for the register port's synchronizer.
+set_false_path -hold -from [get_ports reg_rst_n] -to [get_pins {u_rst_reg.u_sync.stage_1_q_reg/D}]
+
 # Crossings between clk and reg_clk
 # The two clocks stay unrelated in shift, and chains never cross between
 # them, so the functional crossings keep only a bound of one shift period.

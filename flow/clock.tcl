@@ -20,6 +20,85 @@ foreach inst [$block getInsts] {
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_R -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R} \
   -sink_clustering_enable -repair_clock_nets
 
+# Stray sinks back to a near leaf of their own tree
+# The builder's sink clustering can put a lone register far from the rest of
+# its leaf: on flow-9 u_warp.fg_wdata[255]_reg hung 80 um from its leaf
+# buffer, with a 100.9 ps clock slew at TT against sign-off's 60. A sink more
+# than 30 um from its leaf buffer moves to the nearest leaf buffer of the same
+# tree (the same net above the first gate or port), if that one is less than
+# half as far; the clock it sees is the same. Only leaf buffers (those that
+# drive no other tree buffer) count: a sink that the builder hung on an upper
+# level stays there, as the port flops below explain.
+proc tree_root {inst} {
+  set cell $inst
+  while {1} {
+    set net [[$cell findITerm A] getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return [$net getName] }
+    set cell [$driver getInst]
+    if {![string match BUF* [[$cell getMaster] getName]]} { return [$net getName] }
+  }
+}
+proc inst_distance {a b} {
+  set box_a [$a getBBox]
+  set box_b [$b getBBox]
+  return [ord::dbu_to_microns [expr {abs(([$box_a xMin] + [$box_a xMax]) / 2 - ([$box_b xMin] + [$box_b xMax]) / 2)
+    + abs(([$box_a yMin] + [$box_a yMax]) / 2 - ([$box_b yMin] + [$box_b yMax]) / 2)}]]
+}
+set leaves [dict create]
+foreach inst [$block getInsts] {
+  if {![string match clkbuf* [$inst getName]]} continue
+  set out [[$inst findITerm Y] getNet]
+  if {$out eq "NULL"} continue
+  set sinks 0
+  set buffers 0
+  foreach iterm [$out getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[string match *DFF* $master] || [string match SDF* $master] || [string match ICG* $master]} {
+      incr sinks
+    } elseif {[string match clkbuf* [[$iterm getInst] getName]]} {
+      incr buffers
+    }
+  }
+  if {$sinks > 0 && $buffers == 0} {
+    dict lappend leaves [tree_root $inst] $inst
+  }
+}
+set strays 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![string match *DFF* $master] && ![string match SDF* $master] && ![string match ICG* $master]} continue
+  set clock_pin [$inst findITerm CLK]
+  set net [$clock_pin getNet]
+  if {$net eq "NULL"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set leaf [$driver getInst]
+  if {![string match clkbuf* [$leaf getName]]} continue
+  set root [tree_root $leaf]
+  if {![dict exists $leaves $root] || [lsearch -exact [dict get $leaves $root] $leaf] < 0} continue
+  set distance [inst_distance $inst $leaf]
+  if {$distance <= 30.0} continue
+  set best ""
+  set best_distance [expr {$distance / 2.0}]
+  foreach other [dict get $leaves $root] {
+    set other_distance [inst_distance $inst $other]
+    if {$other_distance < $best_distance} {
+      set best $other
+      set best_distance $other_distance
+    }
+  }
+  if {$best ne ""} {
+    puts [format "stray sink %s: %.1f um from %s, now %.1f um from %s" [$inst getName] $distance \
+      [$leaf getName] $best_distance [$best getName]]
+    $clock_pin disconnect
+    $clock_pin connect [[$best findITerm Y] getNet]
+    incr strays
+  }
+}
+puts "stray clock sinks moved to a nearer leaf: $strays"
+
 # Tree buffers back to their loads
 # The builder's branch points can fall on an SRAM, and the buffer is then put
 # at the SRAM's nearest edge, up to 80 um from its loads (flow-7: 84 of 1,402
@@ -247,9 +326,9 @@ foreach {macro buffer tap} $branches {
 # to 540 ps). A gate whose port flops are more than 30 ps off on average has
 # its clock pin hung on another free-running tree buffer within 40 um that
 # brings them to within 15 ps; four rounds, each measured afresh. Ungated
-# port flops are left where they are: hung on an upper tree level, one
-# flop got a 66 ps clock slew and a 50 ps hold miss that repair could not
-# mend.
+# port flops are treated alike, each on its own. (On flow-8 one such flop,
+# hung on an upper tree level without the 40 um bound, got a 66 ps clock
+# slew and a 50 ps hold miss that repair could not mend.)
 proc clock_driver {iterm} {
   set net [$iterm getNet]
   if {$net eq "NULL"} { return "NULL" }
@@ -386,6 +465,13 @@ set block [ord::get_db_block]
 set items {}
 dict for {gate_name flops} $gates {
   lappend items [[$block findInst $gate_name] findITerm CLK] $flops 30.0
+}
+# Free-running port flops take part too: the builder hangs a few of them on
+# the shallow register tree, about 200 ps ahead of the mean (the port ready
+# flops in the test tree of flow-10's clock stage), and no tap choice made
+# for a gate moves them.
+foreach inst $free_flops {
+  lappend items [$inst findITerm CLK] [list $inst] 30.0
 }
 for {set round 0} {$round < 4} {incr round} {
   set taps [clock_taps]

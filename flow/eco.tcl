@@ -27,11 +27,13 @@ if {$setup_slack < 0 || $hold_slack < 0} {
   remove_fillers
   # The incremental global-route session follows each change that repair
   # makes; without it the first pin swap crashed in the router's change
-  # tracking (flow-9). On flow-8's routed database the first setup repair in
-  # this session stopped with RSZ-0074 (the resizer found a net's global
-  # route to reach 1 of its 17 pins), also after a fresh global route and
-  # with placement estimates; a repair that stops is reported below and the
-  # stage goes on.
+  # tracking (flow-9). Setup repair there stopped at its first move with
+  # RSZ-0074 (the tree that the resizer builds from the global routes of a
+  # two-pin net reached one pin) on flow-8 and flow-9, also after a fresh
+  # global route and with placement estimates: the moves that build such
+  # trees (buffering and load splitting) and cloning are left out, so setup
+  # repair here sizes, swaps Vt and swaps pins only. Hold repair inserts its
+  # buffers without such trees (64 buffers fixed 856 endpoints on flow-9).
   global_route -start_incremental
 
   # Late clocks for gates whose enable misses setup
@@ -115,13 +117,28 @@ if {$setup_slack < 0 || $hold_slack < 0} {
   # A repair that stops (hold repair at its buffer limit, RSZ-0060, on
   # flow-7) keeps what it has done; the stage goes on, and what is left is
   # reported and judged at sign-off.
-  foreach step {{repair_timing -setup -repair_tns 100} {repair_timing -hold -hold_margin 2}
-    {repair_timing -setup -repair_tns 100}} {
+  set setup_repair {repair_timing -setup -repair_tns 100 -skip_buffering -skip_gate_cloning}
+  foreach step [list {repair_design} $setup_repair {repair_timing -hold -hold_margin 3} $setup_repair] {
     if {[catch $step message]} {
       puts "ECO: '$step' stopped: $message"
     }
   }
+  # Only new cells move: the rest are locked while the legalizer runs (on
+  # flow-9 it moved cells up to 4.7 um, and the detailed router then found a
+  # scan-in pin that had been routed before without an access point).
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED" &&
+        [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
   detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
 
   # Nets of new, resized or moved cells lose their wires and are routed again.
   set touched 0
@@ -143,8 +160,33 @@ if {$setup_slack < 0 || $hold_slack < 0} {
   }
   puts "ECO: $touched nets to route again"
   global_route -end_incremental
-  detailed_route \
-    -output_drc $build_dir/reports/eco.drc.rpt -droute_end_iter 64 -verbose 1
+
+  # A pin without an access point stops the router (DRT-1231, flow-9, on a
+  # net that was not touched): that net loses its wires too, and the router
+  # runs again; at most four runs.
+  for {set attempt 1} {1} {incr attempt} {
+    if {![catch {detailed_route -output_drc $build_dir/reports/eco.drc.rpt -droute_end_iter 64 -verbose 1} message]} {
+      break
+    }
+    if {$attempt >= 4 || ![regexp {DRT-1231} $message]} {
+      error "ECO detailed routing stopped: $message"
+    }
+    if {![regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
+      error "ECO detailed routing stopped, no pin found in: $message"
+    }
+    regsub -all {\\} $pin_name {} pin_name
+    set split [string last / $pin_name]
+    set inst [$block findInst [string range $pin_name 0 [expr {$split - 1}]]]
+    if {$inst eq "NULL"} {
+      error "ECO detailed routing stopped on $pin_name, an instance that the database lacks"
+    }
+    set net [[$inst findITerm [string range $pin_name [expr {$split + 1}] end]] getNet]
+    puts "ECO: $pin_name has no access point; [$net getName] loses its wires and the router runs again"
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
   filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L \
     FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
   global_connect

@@ -14,7 +14,12 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 8.4 -pitch 20.0 -offset 4.0
+# M8 straps sit in the gaps between the M6 pairs (M6 fills 0.513 to 1.185 um of
+# each 5.4 um), so a VSS stack from M5 to M8 never lands on a VDD M6 strap and
+# the reverse; one strap of each net every 10.8 um keeps every row within
+# 5.4 um of M5 from its net's M8 (flow-9 had 20 um, and 55.8 mV at the top
+# rows between the tile buffers, 18 um from the nearest VDD strap).
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.75
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 8.4 -pitch 20.0 -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -30,12 +35,17 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 # The SRAM supply pins are M4 bars across each macro. The core straps stop
 # at the macro halos, so each macro carries its own M5 and M6 straps up to
 # the mesh; the M5 offset keeps every strap clear of the pin bars' ends.
+# The macro grid has no M6: its M6 straps met the core's at the halo edge off
+# the core's pitch, and the joined shapes broke M6.W.2 (105 markers on
+# flow-9). The core straps stop at the halo. Above and below a macro the halo
+# is 0.5 um, so that the core's M5 straps still cross the rail of the first
+# row (rows stop 1.08 um short of a macro); flow-9's 1.08 um cut them off that
+# rail, which then drew its current 16 um along M2 (30.6 mV on VSS). The
+# pin edges keep 1.08 um.
 define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macro_masters \
-  -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+  -halo [list $macro_halo 0.5 $macro_halo 0.5]
 add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.0
-add_pdn_stripe -grid macros -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid macros -layers {M4 M5}
-add_pdn_connect -grid macros -layers {M5 M6}
 add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch {0.114 0.114}
 
 pdngen

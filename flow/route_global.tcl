@@ -8,9 +8,12 @@ open_stage clock
 # -152 ps where the estimate after the tree showed -36 and -9: the long nets
 # (scan links beside functional loads, write data around the SRAMs) carry up
 # to three times the estimated capacitance. The global router's parasitics
-# read -399 and -175, so the repair runs on them. Repair with the router
-# updating each changed net took over half an hour on hold alone; here the
-# repaired nets keep the estimate, and the whole design is routed again.
+# read -399 and -175, so the repair runs on them.
+#
+# Only the nets that repair and legalization change are routed again, in an
+# incremental session, as the stock flow does. flow-9 routed the whole design
+# a second time instead: hold at FF, +5.0 ps at the end of repair, read
+# -39.4 ps on the new routes, since every net moved, the clock nets too.
 set_routing
 global_route -congestion_iterations 50 -verbose \
   -congestion_report_file $build_dir/reports/route_global_first.congestion.rpt
@@ -18,15 +21,20 @@ estimate_parasitics -global_routing
 report_stage route_global_first
 
 repair_design
-repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 5
-repair_timing -setup -repair_tns 100
+global_route -start_incremental
 detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/reports/route_global_design.congestion.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin 10
+repair_timing -setup -repair_tns 100
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/reports/route_global.congestion.rpt
 check_placement
 global_connect
 
-global_route -congestion_iterations 50 -verbose \
-  -congestion_report_file $build_dir/reports/route_global.congestion.rpt
 write_db $build_dir/route_global.odb
 write_guides $build_dir/route_global.guide
 
