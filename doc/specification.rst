@@ -381,9 +381,29 @@ lane's 1,024 read bits stay inside its channel. The tile buffers sit in the
 north band under the camera and layer pins, TB0 mirrored and TB1 not, with
 the ingest and classify logic in a channel between their pin edges.
 
-The power grid has M1 and M2 rails, straps on M5 and M6 (also over the
-macros, whose supply pins are on M4) and a mesh on M8 and M9, whose straps
-are the block's supply pins. Signals use M1 to M7.
+The power grid has M1 and M2 rails, straps on M5 and M6 over the cells, M5
+straps over the macros (whose supply pins are M4 bars), and a mesh on M8 and
+M9, whose straps are the block's supply pins. Signals use M1 to M7.
+
+* M5: 0.12 um straps, one pair every 5.4 um, joined to the rails by stacked
+  vias; M6: 0.288 um straps, one pair every 5.4 um, joined to M5.
+* M8: 1.6 um straps, one of each net every 10.8 um, in the 4.7 um gaps
+  between the M6 pairs, so that the stacked vias from M5 to M8 never land on
+  an M6 strap of the other net. No row is then more than 5.4 um of M5 from
+  its net's M8. With one strap of each net every 20 um (flow-9), sign-off read
+  7.97% of drop on VDD in the top rows between the tile buffers, 18 um from
+  the nearest VDD strap, and 4.38% on VSS.
+* M9: 1.6 um straps, one of each net every 20 um; M8 and M9 carry the pins.
+* Macros have a grid of their own (M5 only, joined to their M4 bars and to
+  M8). Its M6 straps of flow-9 met the core's off pitch at each halo edge,
+  and the joined shapes broke M6.W.2 (105 markers). The core straps stop
+  1.08 um from a macro's pin edges and 0.5 um from its other two, so that
+  they still cross the rail of the first row above and below it (rows stop
+  1.08 um short of a macro).
+
+The static drop that OpenROAD computes for flow-9's placed design at SS fell
+from 7.3% (VDD) and 9.7% (VSS) with flow-9's grid to 1.6% and 2.1% with this
+one; the limit is 3%, and sign-off's own figure is in the run records.
 
 Clock trees
 -----------
@@ -402,6 +422,13 @@ more than 25 um away. The builder places each
 root buffer at the middle of its tree. That left the port's BUFx2 driver (the
 SDC's) a long wire and a 230 ps slew at the root, so the root buffer is
 moved beside its clock pin.
+
+The builder's sink clustering can leave a lone register far from the rest of
+its leaf: in flow-9 ``u_warp.fg_wdata[255]_reg`` hung 80 um from its leaf
+buffer and had a 100.9 ps clock slew at TT, against 60 ps. A register or
+gate more than 30 um from its leaf buffer therefore moves to the nearest
+leaf buffer of the same tree (the same net above the first gate or port),
+if that one is less than half as far away.
 
 The ten SRAM clock pins are taken off the clock net before the tree is
 built, because the builder would give them a macro tree of their own. Each
@@ -462,17 +489,25 @@ Global routing runs on M2 to M7 (clock nets on M4 to M7) with every
 layer's capacity reduced by a quarter. The placement estimate counts
 0.17 fF/um along each net's Steiner tree, which proved optimistic for long
 nets, so timing is repaired once more on the global router's parasitics:
-slew and capacitance, setup, hold at FF with a 5 ps margin, and setup
-again. The repaired nets keep their estimate during the repair (the router
-updates each one, which costs about twenty minutes on hold), and the whole
-design is then routed globally again. Detailed routing stops after 16
+slew and capacitance first, then setup, hold at FF with a 10 ps margin, and
+setup again. After each repair only the nets that it and legalization
+changed are routed again, in an incremental session, as the stock flow
+does. Up to flow-9 the whole design was routed globally a second time
+instead; every net moved, the clock nets too, and hold at FF went from
++5.0 ps at the end of repair to -39.4 ps on the new routes. Detailed routing stops after 16
 iterations; the database is written before filler, and filler of all three
 flavours fills the rows.
 
 The ECO round extracts the routed database and repairs what the extracted
 parasitics show: it delays the clock of a gate whose enable misses setup,
-repairs setup, hold and setup again, and routes the changed nets
-incrementally. The final stage renames any net that carries a port's name
+repairs slew, setup, hold at FF with a 3 ps margin and setup again, and
+routes the changed nets incrementally. Setup repair there only sizes, swaps
+Vt and swaps pins: its buffering and cloning moves build trees from the
+global routes, and on flow-8's and flow-9's routed databases the first such
+move stopped the repair (RSZ-0074, a two-pin net's tree reaching one pin).
+The cells that repair leaves unchanged are locked while the legalizer places
+the new and resized ones, and a pin that the detailed router finds without
+an access point (DRT-1231) has its net's wires removed and routed again. The final stage renames any net that carries a port's name
 without being that port's net (the shared tie-low net was called
 ``scan_out[0]``, which a netlist would join to the port), writes the DEF and
 extracts the final parasitics; the GDS is merged by KLayout from the DEF

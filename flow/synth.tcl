@@ -22,6 +22,17 @@ read_slang -D SYNTHESIS --ignore-assertions --top $design -G LANES=$lanes {*}$bl
 setattr -unset init
 hierarchy -check -top $design
 
+# Register arrays become flops word by word before generic synthesis, so
+# that their flops keep the RTL's word names. Left to synth, the memory pass
+# widened u_address.fraction [4][2] x 6 to two words of 24 bits, and
+# sign-off's RTL match, which pairs registers by name first, then paired the
+# background u word with the foreground v word (flow-9: 296 registers
+# reported as differing, 12 without a partner).
+yosys proc
+memory_collect
+memory_map
+opt_clean
+
 # Generic synthesis
 # The stock full-adder map (FAx1, HAxp5) gave slow multipliers here, so adders
 # go through the Kogge-Stone carry map and ABC instead.
