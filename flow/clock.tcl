@@ -39,6 +39,15 @@ proc tree_root {inst} {
     if {![string match BUF* [[$cell getMaster] getName]]} { return [$net getName] }
   }
 }
+# A tree is the net above the first gate or port and the builder's name for
+# the tree (the output net's name without its level prefix): the builder
+# splits a clock into trees of different depth (clk and clk_regs), and a
+# sink moved from one to the other would change its arrival by 150 ps.
+proc tree_key {inst} {
+  set name [[[$inst findITerm Y] getNet] getName]
+  regsub {^clknet_(leaf_[0-9]+_|([0-9]+_)+(_leaf_|_f_)?)} $name {} name
+  return "[tree_root $inst] $name"
+}
 proc inst_distance {a b} {
   set box_a [$a getBBox]
   set box_b [$b getBBox]
@@ -62,7 +71,7 @@ foreach inst [$block getInsts] {
     }
   }
   if {$sinks > 0 && $buffers == 0} {
-    dict lappend leaves [tree_root $inst] $inst
+    dict lappend leaves [tree_key $inst] $inst
   }
 }
 set strays 0
@@ -76,7 +85,7 @@ foreach inst [$block getInsts] {
   if {$driver eq "NULL"} continue
   set leaf [$driver getInst]
   if {![string match clkbuf* [$leaf getName]]} continue
-  set root [tree_root $leaf]
+  set root [tree_key $leaf]
   if {![dict exists $leaves $root] || [lsearch -exact [dict get $leaves $root] $leaf] < 0} continue
   set distance [inst_distance $inst $leaf]
   if {$distance <= 30.0} continue
