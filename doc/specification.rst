@@ -500,14 +500,18 @@ flavours fills the rows.
 
 The ECO round extracts the routed database and repairs what the extracted
 parasitics show: it delays the clock of a gate whose enable misses setup,
-repairs slew, setup, hold at FF with a 3 ps margin and setup again, and
-routes the changed nets incrementally. Setup repair there only sizes, swaps
+repairs slew, setup, hold at FF with an 8 ps margin (the reroute below moves
+hold by a few picoseconds) and setup again, and routes the design again. Setup repair there only sizes, swaps
 Vt and swaps pins: its buffering and cloning moves build trees from the
 global routes, and on flow-8's and flow-9's routed databases the first such
 move stopped the repair (RSZ-0074, a two-pin net's tree reaching one pin).
 The cells that repair leaves unchanged are locked while the legalizer places
-the new and resized ones, and a pin that the detailed router finds without
-an access point (DRT-1231) has its net's wires removed and routed again. The final stage renames any net that carries a port's name
+the new and resized ones. Routing only the changed nets (1,855 on flow-9's
+repaired database) stopped the detailed router in its third iteration with
+DRT-1231, a scan-in pin of a ripped-up net without an access point, and
+that error ends the process; so every wire is removed and the design is
+routed globally and in detail once more, which also computes every pin's
+access afresh. The final stage renames any net that carries a port's name
 without being that port's net (the shared tie-low net was called
 ``scan_out[0]``, which a netlist would join to the port), writes the DEF and
 extracts the final parasitics; the GDS is merged by KLayout from the DEF

@@ -1,4 +1,4 @@
-# ECO round on the routed database: repair of what extraction shows, then incremental routing
+# ECO round on the routed database: repair of what extraction shows, then the design routed again
 source flow/setup.tcl
 set ::clock_tree_built 1
 open_stage route
@@ -118,7 +118,7 @@ if {$setup_slack < 0 || $hold_slack < 0} {
   # flow-7) keeps what it has done; the stage goes on, and what is left is
   # reported and judged at sign-off.
   set setup_repair {repair_timing -setup -repair_tns 100 -skip_buffering -skip_gate_cloning}
-  foreach step [list {repair_design} $setup_repair {repair_timing -hold -hold_margin 3} $setup_repair] {
+  foreach step [list {repair_design} $setup_repair {repair_timing -hold -hold_margin 8} $setup_repair] {
     if {[catch $step message]} {
       puts "ECO: '$step' stopped: $message"
     }
@@ -140,8 +140,8 @@ if {$setup_slack < 0 || $hold_slack < 0} {
     $inst setPlacementStatus PLACED
   }
 
-  # Nets of new, resized or moved cells lose their wires and are routed again.
-  set touched 0
+  # Count what the repair changed, for the log.
+  set touched {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $before $name] &&
@@ -151,42 +151,32 @@ if {$setup_slack < 0 || $hold_slack < 0} {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net isSpecial]} continue
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr touched
-      }
+      dict set touched [$net getName] 1
     }
   }
-  puts "ECO: $touched nets to route again"
+  puts "ECO: [dict size $touched] nets touched by the repair"
   global_route -end_incremental
 
-  # A pin without an access point stops the router (DRT-1231, flow-9, on a
-  # net that was not touched): that net loses its wires too, and the router
-  # runs again; at most four runs.
-  for {set attempt 1} {1} {incr attempt} {
-    if {![catch {detailed_route -output_drc $build_dir/reports/eco.drc.rpt -droute_end_iter 64 -verbose 1} message]} {
-      break
-    }
-    if {$attempt >= 4 || ![regexp {DRT-1231} $message]} {
-      error "ECO detailed routing stopped: $message"
-    }
-    if {![regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
-      error "ECO detailed routing stopped, no pin found in: $message"
-    }
-    regsub -all {\\} $pin_name {} pin_name
-    set split [string last / $pin_name]
-    set inst [$block findInst [string range $pin_name 0 [expr {$split - 1}]]]
-    if {$inst eq "NULL"} {
-      error "ECO detailed routing stopped on $pin_name, an instance that the database lacks"
-    }
-    set net [[$inst findITerm [string range $pin_name [expr {$split + 1}] end]] getNet]
-    puts "ECO: $pin_name has no access point; [$net getName] loses its wires and the router runs again"
+  # The whole design is routed again from fresh global routes. Routing only
+  # the touched nets (1,855 on flow-9's repaired database) stopped the
+  # detailed router in its third iteration with DRT-1231 on a scan-in pin of
+  # a net it had ripped up, and the router's error ended the process, so
+  # it cannot be caught and retried here. Without any wires the router
+  # computes every pin's access afresh. (The closing notes of the sign-off
+  # command report slack within 7 ps after such a full reroute.)
+  set destroyed 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
+      incr destroyed
     }
   }
+  puts "ECO: wires of $destroyed nets removed"
+  global_route -congestion_iterations 50 -verbose \
+    -congestion_report_file $build_dir/reports/eco.congestion.rpt
+  detailed_route -output_drc $build_dir/reports/eco.drc.rpt -droute_end_iter 16 -verbose 1
   filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L \
     FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
   global_connect
