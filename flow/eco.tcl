@@ -25,17 +25,6 @@ if {$setup_slack < 0 || $hold_slack < 0} {
   }
 
   remove_fillers
-  # The incremental global-route session follows each change that repair
-  # makes; without it the first pin swap crashed in the router's change
-  # tracking (flow-9). Setup repair there stopped at its first move with
-  # RSZ-0074 (the tree that the resizer builds from the global routes of a
-  # two-pin net reached one pin) on flow-8 and flow-9, also after a fresh
-  # global route and with placement estimates: the moves that build such
-  # trees (buffering and load splitting) and cloning are left out, so setup
-  # repair here sizes, swaps Vt and swaps pins only. Hold repair inserts its
-  # buffers without such trees (64 buffers fixed 856 endpoints on flow-9).
-  global_route -start_incremental
-
   # Late clocks for gates whose enable misses setup
   # A gate enabled from an input port has its clock well ahead of the flops'
   # mean, which the port budget counts from. A BUFx4 in front of its clock
@@ -59,6 +48,8 @@ if {$setup_slack < 0 || $hold_slack < 0} {
     while {[llength $nets]} {
       set net [lindex $nets 0]
       set nets [lrange $nets 1 end]
+      # The tree builder's load cells (clkload*) leave their outputs open.
+      if {$net eq "NULL"} continue
       foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         set cell [$iterm getInst]
@@ -113,6 +104,19 @@ if {$setup_slack < 0 || $hold_slack < 0} {
   }
   puts "ECO: $held gate delays held back for their flops' skew"
   puts "ECO: $added clock delay buffers"
+
+  # The incremental global-route session follows each change that repair
+  # makes; without it the first pin swap crashed in the router's change
+  # tracking (flow-9). Setup repair there stopped at its first move with
+  # RSZ-0074 (the tree that the resizer builds from the global routes of a
+  # two-pin net reached one pin) on flow-8 and flow-9, also after a fresh
+  # global route and with placement estimates: the moves that build such
+  # trees (buffering and load splitting) and cloning are left out, so setup
+  # repair here sizes, swaps Vt and swaps pins only. Hold repair inserts its
+  # buffers without such trees (64 buffers fixed 856 endpoints on flow-9).
+  # The session starts after the gate delays: with it open, the first
+  # insert_buffer on a gate's clock pin ended the process (flow-10).
+  global_route -start_incremental
 
   # A repair that stops (hold repair at its buffer limit, RSZ-0060, on
   # flow-7) keeps what it has done; the stage goes on, and what is left is
