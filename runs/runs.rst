@@ -103,3 +103,12 @@ their typical-only views and are estimates.
      - not judged
      - 10,835
      - :doc:`flow_9`
+   * - flow-10
+     - GDS (make signoff from a clean checkout; ECO repaired, routed again in full)
+     - -53.2
+     - -3,035
+     - -28.5
+     - 0
+     - 355 (M6.W.2)
+     - 11,126
+     - :doc:`flow_10`

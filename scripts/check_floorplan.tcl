@@ -230,14 +230,23 @@ foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
   set wire [$net getWire]
   if {$wire eq "NULL"} continue
-  set shapes [odb::dbWireShapeItr]
-  set shape [odb::dbShape]
-  $shapes begin $wire
-  while {[$shapes next $shape]} {
-    if {![$shape isVia] && [[$shape getTechLayer] getName] ni $signal_layers} {
-      lappend problems "[$net getName] routed on [[$shape getTechLayer] getName]"
-      break
+  # Each path and each of its shapes names its routing layer (a via's
+  # shape names the layer it lands on); odb's shape iterator is not in Tcl.
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set shape [odb::dbWirePathShape]
+  $paths begin $wire
+  set bad ""
+  while {$bad eq "" && [$paths getNextPath $path]} {
+    set layer [[$path cget -layer] getName]
+    if {$layer ni $signal_layers} { set bad $layer }
+    while {$bad eq "" && [$paths getNextShape $shape]} {
+      set layer [[$shape cget -layer] getName]
+      if {$layer ni $signal_layers} { set bad $layer }
     }
+  }
+  if {$bad ne ""} {
+    lappend problems "[$net getName] routed on $bad"
   }
 }
 verdict "routing layers" $problems

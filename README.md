@@ -11,7 +11,7 @@ hold the tile buffers and the window banks.
 
 ![Routed design](doc/images/routed.png)
 
-The picture is the routed design of run flow-9 on the 264.6 x 176.4 um
+The picture is the routed design of run flow-10 on the 264.6 x 176.4 um
 outline (made by `flow/route_image.py` from its final DEF): standard cells
 without filler in blue, the ten SRAMs in grey, pins in red, and the signal
 wiring of M5 (red), M6 (green) and M7 (violet). The eight window banks
@@ -26,64 +26,65 @@ reset synchronizer's first stage feeds one flop) answers sign-off's
 crossing check on flow-7. The outline is fixed at 264.6 x 176.4 um
 (46,675 um2). The design is not signed off.
 
-`make signoff` has not yet run end to end from a clean checkout. The full
-sign-off command ran on run flow-8 (scripts and RTL of commit 78c0346,
-routed database without ECO repair) to the verdict SIGNOFF FAIL: 22 checks
-passed, and routing, ir, drc, slack, clocks, electrical and record failed;
-each miss stands in [signoff/pending](signoff/pending) with its figure.
-Run flow-9 (clock gates balanced for port skew, commit 426cbf7; ECO stage
-of commit 849ab87, routed database without ECO repair) ran the full
-sign-off command to SIGNOFF FAIL: 22 passed, and rtl, ir, drc, slack,
-clocks and electrical failed; its figures are recorded in
-runs/signoff.csv. Its setup (-52.4 ps, 113 endpoints) is better than
-flow-8's, but its `rtl` check fails (296 of 10,000 registers' next states
-differ from the RTL, all in `u_warp.u_address.fraction`), which flow-8 does
-not show, so the gate balancing is suspect until that is explained.
-Figures below name their
-run; the commit of this README's figures is the one that adds
-runs/flow_9.rst.
+`make signoff SIGNOFF_RECORD=--record` ran end to end in a clean clone
+(run flow-10, [runs/flow_10.rst](runs/flow_10.rst)): the flow from
+synthesis to GDS, every check of `signoff run` in both modes, and the own
+checks. The clone started at commit 32527d2 and was brought forward to
+3cf5cb5 before its clock stage and to 18040bf before its ECO stage; make
+reran only the stages whose inputs changed. The verdict was SIGNOFF FAIL
+with 21 checks passed: `rtl` and `ir` passed every item and failed only
+because their pending rows were still listed, and those rows are now
+removed. Open, each in [signoff/pending](signoff/pending) with its figure:
+slack, clocks, electrical and drc. The figures below are flow-10's unless
+a row names another run; runs/signoff.csv holds its recorded figures. The
+commit of this README's figures is the one that adds runs/flow_10.rst.
+
+Of the own checks, all passed on flow-10's final database except the
+floorplan check, which stopped on the routed database (an odb iterator that
+OpenROAD's Tcl lacks); it was rewritten and passes on that database, so
+`make signoff` exited with 2 on that run.
 
 The block is one flat level, so the timing that `signoff` reports is the
 block's flat timing; there is no separate flat-timing script.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C | 889 ps | sign-off setup WNS -72.5 ps (291 endpoints); flow-9 final stage -52.4 ps | flow-8, flow-9 |
-| hold, FF | 0 ps | sign-off -23.6 ps (813 endpoints, mostly scan-in pins); in shift -74.6 ps at SS on the reset synchronizer's first stage | flow-8 |
-| port skew | 44.45 ps | 95.8 ps at SS, 163 of 917 port registers over; flow-9's clock stage: 9 of 905 over (placement parasitics) | flow-8, flow-9 |
-| clock-pin slew, TT | 60 ps | 95.7 ps, 16 of 9,931 pins over | flow-8 |
-| register clock | 10 ns, asynchronous | crossings pass (6 of 6) | flow-8 |
-| modes | `func`, `shift` | both judged; sdc, constrained and exceptions pass | flow-8 |
-| full scan | 16 chains | 16 chains of 656 or 657 flops on clk and 79 on reg_clk; the reset synchronizers' four flops left out; shift simulation not run on a routed netlist this session | floorplan check, flow-8 |
-| outline | 1.5:1 at 56% | 264.6 x 176.4 um, 54.7% after routing repair | flow-8 |
-| pin edges | north, south, east by interface | pass | `make check-floorplan` |
-| routing layers | M1 to M7, supply M8 and M9 | 0 router markers, 671,159 um of wire (flow-7: 1,087,322); sign-off's routing check not judged (its tile ran out of memory) | flow-8 |
-| DRC, LVS | no class beyond a stock block's | LVS passes; DRC 106 M6.W.2 markers where macro and core M6 straps meet | flow-8 |
-| static IR drop | 3% per rail | 7.99% VDD, 4.33% VSS | flow-8 |
-| SLVT share | 25% of cells at most | 1.0% after routing repair | flow-8 |
-| idle and decomposition power | 15% and 40% of full load | not measured on a routed netlist; full-load standard-cell and macro power 73.7 mW in sign-off's workload run | flow-8 |
-| flops behind clock gates | 90% at least | 99.7% at synthesis | `make check-clock-gating` |
-| window read to pixel | 9 cycles at most | 7 cycles at full rate, 8 at most with stalls | `make check-latency` |
+| core clock, SS 0.63 V 100 C | 889 ps | setup WNS -53.2 ps (177 of 22,240 endpoints); +79.4 ps at TT | flow-10 |
+| hold | 0 ps | -28.5 ps at FF (66 endpoints, mostly scan-in pins), -17.7 ps at TT, -1.0 ps at SS; shift mode the same (its reset synchronizer miss is gone) | flow-10 |
+| port skew | 44.45 ps | 81.4 ps at SS, 7 of 917 port registers over | flow-10 |
+| clock-pin slew, TT | 60 ps | 91.5 ps, 12 of 9,931 pins over | flow-10 |
+| register clock | 10 ns, asynchronous | crossings pass (6 of 6) | flow-10 |
+| modes | `func`, `shift` | both judged; sdc, constrained and exceptions pass | flow-10 |
+| full scan | 16 chains | 16 chains, 9,927 scan flops; shift through every chain of the final netlist passes (9,941 bits); the reset synchronizers' four flops left out | flow-10 |
+| outline | 1.5:1 at 56% | 264.6 x 176.4 um, 55.7% in sign-off's count | flow-10 |
+| pin edges | north, south, east by interface | pass | `make check-floorplan` on flow-10 |
+| routing layers | M1 to M7, supply M8 and M9 | routing check passes: 0 markers, opens or shorts; 695,305 um of wire, 836,588 vias | flow-10 |
+| DRC, LVS | no class beyond a stock block's | LVS passes; DRC 355 M6.W.2 markers at the new grid's M5-to-M8 via stacks | flow-10 |
+| static IR drop | 3% per rail | 2.32% VSS, 1.22% VDD (flow-9: 4.38%, 7.97%) | flow-10 |
+| SLVT share | 25% of cells at most | 0.6% | flow-10 |
+| idle and decomposition power | 15% and 40% of full load | 7.3% and 30.5% (standard cells, full load 28.4 mW at TT, routed netlist with parasitics); sign-off's workload power with the SRAMs 74.5 mW | flow-10 |
+| flops behind clock gates | 90% at least | 99.7% | flow-10 |
+| window read to pixel | 9 cycles at most | 7 cycles at full rate, 8 at most with stalls | flow-10 |
 | output tile throughput | 384 cycles | 384 cycles | testbench `workload` |
 | layers tile throughput | 256 cycles | 256 cycles | testbench `workload` |
-| cells | about 50,000 | 75,974 after routing repair | flow-8 |
+| cells | about 50,000 | 62,656 at synthesis, 82,101 placed after the ECO | flow-10 |
 
 Sign-off's source checks pass on this RTL: the testbench's twelve runs
 (16 of 16 items), coverage (100% of lines and branches) and mutants, with
-the same three survivors as before: two lost resets (the output queue's
+the same survivors as before: two lost resets (the output queue's
 `tile_done` and the fill writer's input valid) whose flops are cleared
 again within two edges by flops that do reset, far inside the 40 ns
 minimum reset, and a reserved texel bit of the fill pin register (bit 59),
-which nothing reads. On flow-8's layout the gate-level bench (24 of 24),
-equivalence, RTL match, structure and LVS pass.
+which nothing reads. On flow-10's layout the gate-level bench (24 of 24),
+equivalence, RTL match, structure, LVS and routing pass.
 
-The ECO stage is scripted but has not completed: its setup repair stops
-with RSZ-0074 and, on flow-9, the detailed router stopped with DRT-1231;
-both runs' sign-off databases are the routed, unrepaired layouts.
-
-The own checks that `make ci` runs pass and fail on their bad cases
-(floorplan and scan links, clock-gated share, four-state, latency, SLVT).
-check-scan and check-power were not run on a routed netlist this session.
+The ECO stage now completes: on the routed parasitics it repaired setup to
++0.07 ps and hold to +8.0 ps (its own estimate), but it then routes the
+whole design again (routing only the changed nets stopped the detailed
+router with DRT-1231, which ends its process), and the new routes took
+setup back to -53.2 ps and hold to -28.5 ps. Routing only the changed nets
+is the next step for timing closure; the grid's M6 pads at the M5-to-M8
+stacks need a PDN change and a full rerun.
 
 Open items stand in [signoff/pending](signoff/pending) with their figures.
 
@@ -120,7 +121,7 @@ The test command, which `.ci/run` calls, is
 It runs `signoff run signoff/tapiolite.toml --only lock,design,bench,coverage,mutants`,
 the flow through global placement with its constraint, macro, supply,
 floorplan and scan-chain checks and their bad cases, the clock-gating,
-four-state, latency and SLVT checks with their bad cases, and
+four-state, latency, SLVT and shift-reset checks with their bad cases, and
 `signoff run --early` on the globally placed database.
 
 | command | result |
@@ -134,6 +135,7 @@ four-state, latency and SLVT checks with their bad cases, and
 | `make check-x` | four-state Icarus run: no control output unknown after reset |
 | `make check-latency` | window read to pixel port on the full-rate, stall and handoff runs |
 | `make check-slvt` | SLVT share of the cells of the final database |
+| `make check-shift-reset` | proof behind the shift-mode hold exception on the reset synchronizers |
 | `make check-scan` | shift through every chain of the final netlist |
 | `make check-power` | standard-cell power of the full-load, decomposition and idle runs |
 
