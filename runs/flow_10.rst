@@ -99,7 +99,9 @@ wires removed).
 runs/signoff.csv) ended SIGNOFF FAIL with 21 checks passed. rtl and ir
 passed every item but failed only because their pending rows were still
 listed (``nothing fails under the pending row ...: remove the row``); the
-rows are removed. rtl now proves the netlist against the RTL with the
+rows are removed, and ``signoff run ... --only rtl,ir`` on the same
+database at commit 2691282 then passed both (rtl 6 of 6 items, ir 2 of 2;
+SIGNOFF PARTIAL, as for any --only run). rtl now proves the netlist against the RTL with the
 word-by-word names. ir: 2.32% on VSS (16.2 mV) and 1.22% on VDD (8.5 mV),
 against 3% (flow-9: 4.38% and 7.97%). routing, lvs, equiv, gatesim,
 crossings, power (74.5 mW in the workload run at TT, 50.2 mW of it in the

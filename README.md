@@ -33,8 +33,8 @@ checks. The clone started at commit 32527d2 and was brought forward to
 3cf5cb5 before its clock stage and to 18040bf before its ECO stage; make
 reran only the stages whose inputs changed. The verdict was SIGNOFF FAIL
 with 21 checks passed: `rtl` and `ir` passed every item and failed only
-because their pending rows were still listed, and those rows are now
-removed. Open, each in [signoff/pending](signoff/pending) with its figure:
+because their pending rows were still listed; with those rows removed,
+`signoff run --only rtl,ir` on the same database passed both. Open, each in [signoff/pending](signoff/pending) with its figure:
 slack, clocks, electrical and drc. The figures below are flow-10's unless
 a row names another run; runs/signoff.csv holds its recorded figures. The
 commit of this README's figures is the one that adds runs/flow_10.rst.
