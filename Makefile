@@ -62,7 +62,7 @@ $(BUILD)/place.odb: $(BUILD)/place.inputs
 
 # Clock trees, the SRAMs' early branch and repair after the tree
 clock: $(BUILD)/clock.odb
-$(BUILD)/clock.inputs: $(BUILD)/place.odb $(SETTINGS) $(SDC) flow/clock.tcl FORCE
+$(BUILD)/clock.inputs: $(BUILD)/place.odb $(SETTINGS) $(SDC) flow/clock.tcl flow/clock_balance.tcl FORCE
 	$(stamp)
 $(BUILD)/clock.odb: $(BUILD)/clock.inputs
 	$(OPENROAD) -log $(BUILD)/clock.log flow/clock.tcl > /dev/null
@@ -70,7 +70,7 @@ $(BUILD)/clock.odb: $(BUILD)/clock.inputs
 
 # Global routing and repair
 route-global: $(BUILD)/route_global.odb
-$(BUILD)/route_global.inputs: $(BUILD)/clock.odb $(SETTINGS) $(SDC) flow/route_global.tcl FORCE
+$(BUILD)/route_global.inputs: $(BUILD)/clock.odb $(SETTINGS) $(SDC) flow/route_global.tcl flow/clock_balance.tcl FORCE
 	$(stamp)
 $(BUILD)/route_global.odb: $(BUILD)/route_global.inputs
 	$(OPENROAD) -log $(BUILD)/route_global.log flow/route_global.tcl > /dev/null
