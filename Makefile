@@ -10,7 +10,7 @@ export RTL_FILES
 SETTINGS := flow/config.tcl flow/setup.tcl
 SDC := constraints/func.sdc constraints/shift.sdc /opt/signoff/sdc.tcl
 
-.PHONY: synth floorplan pdn global-place place clock route-global route eco final check-flow check-floorplan check-floorplan-cases ci-flow early clean-flow FORCE
+.PHONY: synth floorplan pdn global-place place clock clock-balance route-global route eco final check-flow check-floorplan check-floorplan-cases ci-flow early clean-flow FORCE
 .DELETE_ON_ERROR:
 
 # A stage reruns when the content of its inputs changes, not their dates: its
@@ -62,15 +62,23 @@ $(BUILD)/place.odb: $(BUILD)/place.inputs
 
 # Clock trees, the SRAMs' early branch and repair after the tree
 clock: $(BUILD)/clock.odb
-$(BUILD)/clock.inputs: $(BUILD)/place.odb $(SETTINGS) $(SDC) flow/clock.tcl flow/clock_balance.tcl FORCE
+$(BUILD)/clock.inputs: $(BUILD)/place.odb $(SETTINGS) $(SDC) flow/clock.tcl flow/clock_balance.tcl flow/scan_order.tcl FORCE
 	$(stamp)
 $(BUILD)/clock.odb: $(BUILD)/clock.inputs
 	$(OPENROAD) -log $(BUILD)/clock.log flow/clock.tcl > /dev/null
 	@cat $(BUILD)/reports/clock.metrics
 
+# Gated groups balanced again on the first global routes
+clock-balance: $(BUILD)/clock_balanced.odb
+$(BUILD)/clock_balance.inputs: $(BUILD)/clock.odb $(SETTINGS) $(SDC) flow/route_balance.tcl flow/clock_balance.tcl FORCE
+	$(stamp)
+$(BUILD)/clock_balanced.odb: $(BUILD)/clock_balance.inputs
+	$(OPENROAD) -log $(BUILD)/clock_balance.log flow/route_balance.tcl > $(BUILD)/clock_balance.out
+	@cat $(BUILD)/reports/clock_balance.metrics
+
 # Global routing and repair
 route-global: $(BUILD)/route_global.odb
-$(BUILD)/route_global.inputs: $(BUILD)/clock.odb $(SETTINGS) $(SDC) flow/route_global.tcl flow/clock_balance.tcl FORCE
+$(BUILD)/route_global.inputs: $(BUILD)/clock_balanced.odb $(SETTINGS) $(SDC) flow/route_global.tcl FORCE
 	$(stamp)
 $(BUILD)/route_global.odb: $(BUILD)/route_global.inputs
 	$(OPENROAD) -log $(BUILD)/route_global.log flow/route_global.tcl > /dev/null

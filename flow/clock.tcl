@@ -383,6 +383,10 @@ puts [format "port flops at the end: %d beyond 44.45 ps, worst %.1f ps" $over $w
 
 write_db $build_dir/clock_tree.odb
 
+# Scan chains regrouped by clock net, ahead of the hold repair (flow/scan_order.tcl)
+source flow/scan_order.tcl
+regroup_chains
+
 # Repair with the built tree
 # The constraints are read again so that port budgets count from the tree's
 # real arrival.
