@@ -335,7 +335,8 @@ the resets directly, bypassing the synchronizers. In capture
 That is 9,927 scan flops. The four flops of the two reset synchronizers
 are not scanned. The scan flop has only an inverted output, so every link
 inverts, and a chain of odd length returns its data inverted at
-``scan_out``. The chains are stitched after global placement, and their
+``scan_out``. The chains are stitched after global placement and regrouped
+by clock net at the clock stage, and their
 lengths follow from the number of flops, which the log of that stage
 gives for each run. ``make check-scan`` shifts through every chain of the
 final netlist.

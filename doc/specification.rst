@@ -485,6 +485,17 @@ crossed the core's height (mean link 35.8 um, 354,781 um of scan wire in
 all); from flow-8 the mean link is about 2 um (19,752 um in all), and the
 floorplan check holds the mean under 10 um and every link under 200 um.
 
+The clock stage regroups each chain by the clock net that drives its flops,
+after the tree is built and before its hold repair (``flow/scan_order.tcl``).
+A chain keeps its flops and its ports; the flops of one leaf net follow one
+another, each group where its first flop stood in the serpentine, and a
+synchronizer's first stage keeps its second behind it. A link between two
+leaves sees their skew: on flow-12's tree 1,122 scan-in pins missed hold at
+FF before repair, and the repair inserted 12,510 hold buffers at its 20 ps
+margin; regrouped, 230 missed and it inserted 6,790, for 34.2 mm of scan
+links against 20.5 mm (``scripts/scan_order_trial.tcl``,
+runs/scan_order.rst).
+
 In the functional mode ``scan_en`` is held at 0 by case analysis. The flow
 itself leaves it free, so that hold repair sees the scan paths, and bounds
 its paths at about the shift period (11 core cycles). Sign-off times it in
@@ -493,37 +504,54 @@ the shift mode at 10 ns with 4.0 ns outside.
 Routing and closure
 -------------------
 
+Before global routing proper, the gated groups are balanced once more on
+the first global routes' parasitics (``flow/route_balance.tcl``): the
+clock stage balances them on placement estimates, which the clock nets'
+routes do not keep (on flow-11 31 of the 146 gated groups lay more than
+30 ps off the mean on the global routes, and the bg lane's stage-1 group
+was 38.7 ps late against its stage-2 group's 25.1 ps early). The moves are
+the clock stage's, with taps within 40 um, and the moved nets are routed
+again in an incremental session after each round. That stage writes its
+own database, since a repair in the same session after such moves stopped
+with EST-0104.
+
 Global routing runs on M2 to M7 (clock nets on M4 to M7) with every
 layer's capacity reduced by a quarter. The placement estimate counts
 0.17 fF/um along each net's Steiner tree, which proved optimistic for long
 nets, so timing is repaired once more on the global router's parasitics:
-slew and capacitance first, then setup, hold at FF with a 10 ps margin, and
-setup again. After each repair only the nets that it and legalization
-changed are routed again, in an incremental session, as the stock flow
-does. Up to flow-9 the whole design was routed globally a second time
-instead; every net moved, the clock nets too, and hold at FF went from
-+5.0 ps at the end of repair to -39.4 ps on the new routes. Detailed routing stops after 16
-iterations; the database is written before filler, and filler of all three
-flavours fills the rows.
+slew and capacitance first, then setup with a 10 ps margin, hold at FF with
+a 10 ps margin (the clock stage takes 20 ps, where each hold buffer is
+cheap), and setup again. After each repair only the nets that it and
+legalization changed are routed again, in an incremental session, as the
+stock flow does. Up to flow-9 the whole design was routed globally a second
+time instead; every net moved, the clock nets too, and hold at FF went from
++5.0 ps at the end of repair to -39.4 ps on the new routes. Detailed
+routing stops after 16 iterations; the database is written before filler,
+and filler of all three flavours fills the rows.
 
 The ECO round extracts the routed database and repairs what the extracted
-parasitics show: it delays the clock of a gate whose enable misses setup,
-repairs slew, setup, hold at FF with an 8 ps margin (the reroute below moves
-hold by a few picoseconds) and setup again, and routes the design again. Setup repair there only sizes, swaps
-Vt and swaps pins: its buffering and cloning moves build trees from the
-global routes, and on flow-8's and flow-9's routed databases the first such
-move stopped the repair (RSZ-0074, a two-pin net's tree reaching one pin).
-The cells that repair leaves unchanged are locked while the legalizer places
-the new and resized ones. Routing only the changed nets (1,855 on flow-9's
-repaired database) stopped the detailed router in its third iteration with
-DRT-1231, a scan-in pin of a ripped-up net without an access point, and
-that error ends the process; so every wire is removed and the design is
-routed globally and in detail once more, which also computes every pin's
-access afresh. The final stage renames any net that carries a port's name
-without being that port's net (the shared tie-low net was called
-``scan_out[0]``, which a netlist would join to the port), writes the DEF and
-extracts the final parasitics; the GDS is merged by KLayout from the DEF
-with every LEF named.
+parasitics show. It delays the clock of a gate whose enable misses setup,
+and of a gated stage whose flops capture failing paths while the paths they
+launch keep 25 ps more than that miss (at most two buffers a gate, and never
+where the gate's latest flop would leave the port budget's 44.45 ps); then
+it repairs slew and capacitance, setup with a 15 ps margin, hold at FF with
+a 10 ps margin, and setup again. Setup repair there only sizes, swaps Vt
+and swaps pins: its buffering and cloning moves build trees from the global
+routes, and on flow-8's and flow-9's routed databases the first such move
+stopped the repair (RSZ-0074, a two-pin net's tree reaching one pin). The
+cells that repair leaves unchanged are locked while the legalizer places
+the new and resized ones. Only the nets that the repair touched lose their
+wires; the router's access points go into the database before their global
+routes are made (without them the global router could end a guide beside
+the router's access point, and the detailed router then stopped with
+DRT-1231 on flow-9 and flow-10), and the touched nets are routed in detail
+over the routes of the rest, in a session of its own. If that fails, the
+whole design is routed again (``ECO_ROUTE=full``), and the ECO's log says
+so. The final stage renames any net that carries a port's name without
+being that port's net (the shared tie-low net was called ``scan_out[0]``,
+which a netlist would join to the port), writes the DEF and extracts the
+final parasitics; the GDS is merged by KLayout from the DEF with every LEF
+named.
 
 Power
 -----

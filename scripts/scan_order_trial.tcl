@@ -25,6 +25,7 @@ proc scan_figures {} {
   set misses 0
   set worst 1e9
   set length 0.0
+  set longest 0.0
   for {set index 0} {$index < 16} {incr index} {
     lassign [chain_flops $index] flops last
     set previous ""
@@ -35,23 +36,25 @@ proc scan_figures {} {
       if {$previous ne ""} {
         lassign [$previous getLocation] x0 y0
         lassign [$flop getLocation] x1 y1
-        set length [expr {$length + [ord::dbu_to_microns [expr {abs($x1 - $x0) + abs($y1 - $y0)}]]}]
+        set link [ord::dbu_to_microns [expr {abs($x1 - $x0) + abs($y1 - $y0)}]]
+        set length [expr {$length + $link}]
+        if {$link > $longest} { set longest $link }
       }
       set previous $flop
     }
   }
-  return [list $misses $worst $length]
+  return [list $misses $worst $length $longest]
 }
 
 estimate_parasitics -placement
-lassign [scan_figures] misses worst length
-puts [format "as stitched: %d scan-in hold misses at FF, worst %.1f ps, link length %.0f um" $misses $worst $length]
+lassign [scan_figures] misses worst length longest
+puts [format "as stitched: %d scan-in hold misses at FF, worst %.1f ps, link length %.0f um, longest link %.1f um" $misses $worst $length $longest]
 
 if {$order eq "leaf"} {
   regroup_chains
   estimate_parasitics -placement
-  lassign [scan_figures] misses worst length
-  puts [format "grouped by leaf: %d scan-in hold misses at FF, worst %.1f ps, link length %.0f um" $misses $worst $length]
+  lassign [scan_figures] misses worst length longest
+  puts [format "grouped by leaf: %d scan-in hold misses at FF, worst %.1f ps, link length %.0f um, longest link %.1f um" $misses $worst $length $longest]
 }
 
 set before [llength [$block getInsts]]
