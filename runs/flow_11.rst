@@ -138,3 +138,8 @@ estimates; 10 ps at global routing). make then ran to the end of
 The ECO touched 6,127 nets (4,710 with wiring), added one stage delay
 buffer, and its routing of the touched nets ended without DRT-1231.
 ``make signoff`` has not run on this database, so flow-11 has no verdict.
+
+flow-11's build folder was lost with its machine before ``make signoff``
+ran on it, so flow-11 has no sign-off verdict. flow-12
+(runs/flow_12.rst) repeated its stages to the clock tree with the same
+figures, and went on with the changes that flow-11 showed were needed.

@@ -100,3 +100,130 @@ The global routing stage's fresh route of the balanced database reads hold
 29 ps worse than the balancing session's incremental routes did: the
 router takes other routes for clock nets when it starts afresh, so part of
 what the balancing measured is not kept.
+
+Detailed routing and the ECO
+----------------------------
+
+Detailed routing ended with 0 violations after its stubborn-tiles
+iteration (53.6 minutes at 12 threads, peak 32.8 GB, 809,144 vias). On
+the first extraction the ECO read -66.1 ps setup at SS and -6.8 ps hold at
+FF. It added 6 clock delay buffers in front of gates whose enable missed
+setup, held back 38 more (their flops would have left the port budget's
+44.45 ps), added 3 stage delay buffers (2 gates, then 1), 81 slew buffers
+on 76 nets, resized 91 and then 29 cells for setup and inserted 554 hold
+buffers. Its own estimate at the end: setup -31.7 ps (13 endpoints, all
+fill pin gate enables), hold met with its 10 ps margin. It touched 4,105
+nets (3,253 with wiring), and their incremental detailed route ended with
+0 violations and no DRT-1231.
+
+The final stage's extraction then read setup -132.3 ps at SS (TNS
+-10,911.1, 243 endpoints) and hold +0.9 ps at FF. The failing endpoints
+are nearly all on port paths: 101 ``layer_data`` output registers, 22
+``pix_data`` and 8 ``pix_tag``, 49 input pin registers of the camera and
+background pins, 19 fill pin registers and the 16 fill pin gate enables;
+a few internal ones remain (bg lane stage-2 row sum, the layer queue
+pointers). Its worst path, ``fill_valid`` to ``g_pin[0]``'s enable,
+counts its 445 ps input budget from ``fx_0[10]_reg``, a fg lane register
+clocked at 674 ps, while the ECO measured the flops' mean at 577.7 ps.
+
+Cause: the port budgets count from the register that
+``at_mean_arrival`` picks when the SDC is read, the one nearest the mean
+arrival at that moment. Every stage of the flow reads the SDC in
+``open_stage`` before it sets or reads any wire parasitics, so the
+register is picked on clock latencies without wires; once the extracted
+parasitics are in, that register can lie far from the real mean (here
+about 96 ps after it), and every port path's budget moves with it. The
+ECO's estimate and the final report therefore differ by about 100 ps on
+the port paths, and neither need agree with sign-off, which picks the
+register on its own parasitics. The fix, not yet made, is to read the SDC
+after the parasitics in each stage (OpenSTA can't replace an input delay
+with a reference pin, so the SDC can't simply be read a second time).
+
+Sign-off
+--------
+
+``make signoff SIGNOFF_RECORD=--record`` ran in the same clone at commit
+2657e08 (the views of this database committed; make rebuilt nothing of the
+flow), with ``SIGNOFF_CORES=7``, and beside it
+``signoff run signoff/tapiolite.toml -D build=build/flow -j 6 --release``.
+Verdict of the record run: SIGNOFF FAIL, 24 checks passed; failed: ir and
+drc; open: slack, clocks and electrical. Every own check passed (floorplan,
+clock gating 99.7%, SLVT 2.0%, four-state, latency at most 8 cycles,
+shift-reset proof, scan shift through all sixteen chains with 9,877 bits,
+power ratios); ``make signoff`` exited with 2 because of the verdict.
+
+* slack: setup -38.4 ps at SS on 15 of 22,128 endpoints (TNS -193.2 ps),
+  all of them fill pin gate enables from ``fill_valid`` (worst
+  ``g_pin[0]``); +83.5 ps at TT and +144.8 ps at FF. Hold -0.8 ps at SS and
+  -0.2 ps at FF on one endpoint (``fill_data[384]`` to its pin register),
+  +0.3 ps at TT; the shift mode the same. No register-to-register path
+  fails. Sign-off picks the port budgets' reference register with the
+  extracted parasitics loaded, and its figure lies between the ECO's
+  estimate (-31.7 ps) and the final stage's report (-132.3 ps).
+* clocks: port skew 65.8 ps at SS against 44.45 ps, 289 of 916 port
+  registers over (``u_warp.u_fill.pin_data[96]_reg`` 65.8 ps after the mean
+  of 538.0 ps); 54.3 ps at TT and 53.1 ps at FF, 3 over
+  (``u_warp.u_fill.pin_valid_reg``). Clock-pin slew 72.2 ps at TT against
+  60 ps on 2 of 9,875 pins (``u_warp.u_sequencer.reads_open_reg``). The
+  balancing on global routes had left 43 port flops over on its estimate;
+  the ECO then gave six fill pin gates a late clock. Which step moved the
+  289 has not been traced.
+* electrical: 16 pins over the 320 ps slew limit at SS (worst 360.2 ps),
+  none at TT or FF; capacitance passes at every corner.
+* ir: VDD 3.04% against 3% (21.3 mV in the north-west corner above the
+  tile buffers), VSS 1.73%. The narrower M8 straps that cleared M6.W.2
+  raised the VDD drop from flow-10's 1.22%.
+* drc: no judged marker; the pending row for M6.W.2 failed because nothing
+  fails under it any more, and it is removed. The deck ran on 98 of the
+  die's 486 windows (sign-off's draw).
+* passed: lock, rebuilt, size, structure, bench (16 of 16), crossings,
+  design, equiv, coverage (100% lines and branches), placement, rtl, grid,
+  lvs, power (74.25 mW on the workload at TT), parasitics, corners,
+  macros, gatesim (24 of 24), constrained, exceptions, sdc, routing (0
+  opens and shorts; 703,519 um of wire, 813,380 vias), mutants (93.3% and
+  95.0%), goals.
+
+Figures recorded in runs/signoff.csv: cell area 10,772.6 um2 (flow-10:
+11,126.2), 76,025 placed cells, utilization 54.9%, setup -38.4 ps, hold
+-0.8 ps, power 74.25 mW, 62,265 cells at synthesis.
+
+Against flow-10 and flow-11
+---------------------------
+
+Setup at SS: flow-10 -53.2 ps on 177 endpoints (lane paths), flow-11 no
+sign-off (-35.2 ps on its own final report), flow-12 -38.4 ps on 15
+endpoints, all of them the fill pin gates' enables; internal paths now
+meet. Hold at FF: -28.5 ps on 66 endpoints, then -0.2 ps on one. The clock
+stage's hold buffers fell from 12,910 (flow-11) to 7,203 with the chains
+regrouped, and the cell area from 11,126 um2 (flow-10) to 10,773 um2.
+Port skew rose from 81.4 ps with 7 registers over to 65.8 ps with 289.
+
+What is left, by cause
+----------------------
+
+* The fill pin gates' enables: the gate sits about 200 ps ahead of its
+  flops in the tree, and the port budget counts from the flops' mean, so
+  of the 889 ps period, after the 445 ps input budget, 27 ps of
+  uncertainty and the gate's setup time of about 80 ps, these paths keep
+  only about 140 ps for the input buffer, the gating logic and the wire to
+  the gate. Delaying
+  the gates' clocks moves their 32 port flops later by the same amount,
+  which the port skew limit forbids. The choice lies in the plan (gates
+  on the pin valid, placed beside the pins): a shallower tree below each
+  gate, or enabling the pin group from a registered valid, would shorten
+  the path.
+* The port budgets in the flow count from a register picked before any
+  parasitics are known (see above), so every stage's estimate of the port
+  paths, and the ECO's limit on gate delays, is off by up to about 100 ps.
+* VDD drop 3.04%: the M8 straps need more width where no M6 pad is at
+  stake, or more straps.
+
+Release run
+-----------
+
+``signoff run signoff/tapiolite.toml -D build=build/flow -j 6 --release``
+on the same database and commit gave SIGNOFF FAIL with 25 checks passed
+(record passed against the figures that the record run had just written);
+failed: ir, drc (the stale M6.W.2 pending row, as above), slack, clocks and
+electrical, with the same figures as the record run: under ``--release``
+no pending row stands. This is release 1.0's verdict.

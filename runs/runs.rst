@@ -113,11 +113,20 @@ their typical-only views and are estimates.
      - 11,126
      - :doc:`flow_10`
    * - flow-11
-     - global routing (in progress; figures before its repair)
-     - -191.8
-     - -14,992.0
-     - -56.8
+     - GDS (make final; the stages' own figures, no sign-off)
+     - -35.2
+     - -119.4
+     - -6.8
      - 0
      - not run
-     - 10,632 (after the tree)
+     - 11,137 (after the tree)
      - :doc:`flow_11`
+   * - flow-12
+     - GDS (make signoff at 2657e08; scan chains by clock net, balancing on global routes)
+     - -38.4
+     - -193.2
+     - -0.8 (SS), -0.2 (FF)
+     - 0
+     - 0 judged markers
+     - 10,773
+     - :doc:`flow_12`

@@ -11,7 +11,7 @@ hold the tile buffers and the window banks.
 
 ![Routed design](doc/images/routed.png)
 
-The picture is the routed design of run flow-10 on the 264.6 x 176.4 um
+The picture is the routed design of run flow-12 on the 264.6 x 176.4 um
 outline (made by `flow/route_image.py` from its final DEF): standard cells
 without filler in blue, the ten SRAMs in grey, pins in red, and the signal
 wiring of M5 (red), M6 (green) and M7 (violet). The eight window banks
@@ -21,8 +21,67 @@ layer pins.
 
 ## Status
 
-The design is not signed off, and release 1.0 has not been made: no
-`make signoff` has run at the current commit.
+**The design is not signed off.** The latest sign-off run is flow-12
+([runs/flow_12.rst](runs/flow_12.rst)): `make final` and then
+`make signoff SIGNOFF_RECORD=--record` in a fresh clone, whose figures come
+from commit 2657e08 (flow inputs identical to b9d7052). Its verdict is
+SIGNOFF FAIL with 24 checks passed; failed: ir and drc; open: slack,
+clocks and electrical. The drc failure is only the pending row for the
+old M6.W.2 markers, which no longer fail and whose row is now removed;
+the ir miss (VDD 3.04% against 3%) now has a pending row. Every own check
+passed on flow-12's final database.
+
+### Release 1.0
+
+Release 1.0 is commit 2657e08 (tag `v1.0`): the RTL, constraints, flow and
+views of flow-12, released with the misses below listed, since closure has
+not reached SIGNOFF PASS. `signoff run signoff/tapiolite.toml --release`
+on flow-12's database (run beside the record run, at the same commit) gave
+SIGNOFF FAIL with 25 checks passed; failed: ir, drc (the stale M6.W.2
+pending row alone), slack, clocks and electrical, since the release bars
+allow no pending row. The hand-off views (`make views`:
+GDS, LEF abstract, SS and FF Liberty, netlists, SPEF and one SDC per mode)
+build from flow-12's final database, and the committed LEF and Liberty in
+`views/` are that database's (sign-off's `rebuilt` check passes). The
+power table in the specification and the integration notes
+([doc/integration.rst](doc/integration.rst)) still give flow-10's
+figures; sign-off's workload power on flow-12 is 74.25 mW (flow-10:
+74.5 mW).
+
+### Open, each in [signoff/pending](signoff/pending)
+
+* slack: setup -38.4 ps at SS on 15 endpoints, all of them enables of the
+  fill pin clock gates from the `fill_valid` port; hold -0.8 ps at SS and
+  -0.2 ps at FF on one input pin register. No register-to-register path
+  fails at any corner.
+* clocks: port skew 65.8 ps at SS (289 of 916 port registers over
+  44.45 ps), 54.3 ps at TT and 53.1 ps at FF (3 over); clock-pin slew
+  72.2 ps at TT on 2 pins.
+* electrical: 16 pins over the 320 ps slew limit at SS.
+* ir: VDD drop 3.04% against 3% since the M8 straps were narrowed for
+  M6.W.2.
+
+Causes and next steps are in runs/flow_12.rst: the fill pin gates sit about
+200 ps ahead of their port flops, so their enable paths keep about 140 ps
+of the period; the flow's stages pick the port budgets' reference register
+before any parasitics are known, so their estimates of port paths (and the
+ECO's limit on gate delays) are off by up to about 100 ps; and the grid's
+M8 straps need width back where no M6 pad is at stake.
+
+### Closed since flow-10
+
+* drc: the M8 straps are 0.576 um wide, so no M6 pad of a via stack is
+  taller than 0.51 um; sign-off's DRC judges no marker on flow-12.
+* setup on internal paths: the lane isolation ANDs are gone
+  ([runs/isolation.rst](runs/isolation.rst)), every gated group is
+  balanced at the clock stage and again on the first global routes, and the
+  ECO routes only the nets that it touched, after putting the router's
+  access points into the database (no DRT-1231 on flow-11 or flow-12).
+* hold: the scan chains are regrouped by clock net before the clock stage's
+  hold repair, which then inserted 7,203 hold buffers instead of 12,910
+  ([runs/scan_order.rst](runs/scan_order.rst)); hold at FF went from
+  -28.5 ps on 66 endpoints (flow-10) to -0.2 ps on one.
+* electrical: slew misses at SS from 82 pins to 16.
 
 The RTL was frozen at commit 1eb94c4. Two changes since have a written
 reason: commit 78c0346 (the reset synchronizer's first stage feeds one
@@ -30,79 +89,38 @@ flop) answers sign-off's crossing check on flow-7, and commit 54fe394
 removes the multipliers' isolation ANDs, which saved no power on any
 workload and sat on flow-10's worst setup path
 ([runs/isolation.rst](runs/isolation.rst), review finding R10). The
-outline is fixed at 264.6 x 176.4 um (46,675 um2), now a locked goal.
-
-The latest sign-off run is flow-10 ([runs/flow_10.rst](runs/flow_10.rst)):
-`make signoff SIGNOFF_RECORD=--record` in a clean clone, brought forward
-from commit 32527d2 to 18040bf while it ran, on the RTL before the AND
-removal. Its verdict was SIGNOFF FAIL with 21 checks passed; `rtl` and
-`ir` then passed on their own once their pending rows were gone. Open,
-each in [signoff/pending](signoff/pending) with its figure: slack,
-clocks, electrical and drc. The table below gives flow-10's figures unless
-a row names another run, and runs/signoff.csv holds its recorded figures.
-Every own check passed on flow-10's final database except the floorplan
-check, which stopped on the routed database (an odb iterator that
-OpenROAD's Tcl lacks). It was rewritten and passes on that database, but
-`make signoff` exited with 2 on that run.
-
-Since flow-10 the flow has fixes for each open class, and run flow-11
-([runs/flow_11.rst](runs/flow_11.rst)) carries them. It has reached global
-routing and has no verdict yet:
-
-* drc: the M8 straps are 0.576 um wide, so no M6 pad of a via stack is
-  taller than 0.51 um in the grid's database (M6.W.2 allows 0.64 um);
-* clocks: far sinks get their own buffer, every gated group is balanced
-  towards the mean, and early port registers get delay buffers (at the
-  clock stage 32 port flops remain over, one fill pin group 60 ps late);
-* slack and electrical: the ECO routes only the nets that it touched,
-  after putting the router's access points into the database. On
-  flow-10's database this ended the DRT-1231 stops and kept hold at
-  +1.2 ps, with setup at -26.0 ps on five endpoints
-  ([runs/eco_incremental.rst](runs/eco_incremental.rst)).
-
-flow-11 also shows the cause that remains for setup: the tree's gated
-groups are balanced on placement estimates, and on the global routes the
-bg lane's stage-1 flops are clocked 166 ps after its stage-2 flops.
-
-The hand-off views (`make views`: GDS, LEF abstract, SS and FF Liberty,
-netlists, SPEF and one SDC per mode) build from flow-10's final database,
-and the committed LEF and Liberty in `views/` are that database's; sign-off's
-`rebuilt` check passes on it. The power table in the specification and the
-integration notes ([doc/integration.rst](doc/integration.rst)) rest on
-flow-10 as well.
+outline is fixed at 264.6 x 176.4 um (46,675 um2), a locked goal.
 
 The block is one flat level, so the timing that `signoff` reports is the
 block's flat timing; there is no separate flat-timing script.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C | 889 ps | setup WNS -53.2 ps (177 of 22,240 endpoints); +79.4 ps at TT | flow-10 |
-| hold | 0 ps | -28.5 ps at FF (66 endpoints, mostly scan-in pins), -17.7 ps at TT, -1.0 ps at SS; shift mode the same (its reset synchronizer miss is gone) | flow-10 |
-| port skew | 44.45 ps | 81.4 ps at SS, 7 of 917 port registers over | flow-10 |
-| clock-pin slew, TT | 60 ps | 91.5 ps, 12 of 9,931 pins over | flow-10 |
-| register clock | 10 ns, asynchronous | crossings pass (6 of 6) | flow-10 |
-| modes | `func`, `shift` | both judged; sdc, constrained and exceptions pass | flow-10 |
-| full scan | 16 chains | 16 chains, 9,927 scan flops; shift through every chain of the final netlist passes (9,941 bits); the reset synchronizers' four flops left out | flow-10 |
-| outline | 1.5:1 at 56% | 264.6 x 176.4 um, 55.7% in sign-off's count | flow-10 |
-| pin edges | north, south, east by interface | pass | `make check-floorplan` on flow-10 |
-| routing layers | M1 to M7, supply M8 and M9 | routing check passes: 0 markers, opens or shorts; 695,305 um of wire, 836,588 vias | flow-10 |
-| DRC, LVS | no class beyond a stock block's | LVS passes; DRC 355 M6.W.2 markers at the new grid's M5-to-M8 via stacks | flow-10 |
-| static IR drop | 3% per rail | 2.32% VSS, 1.22% VDD (flow-9: 4.38%, 7.97%) | flow-10 |
-| SLVT share | 25% of cells at most | 0.6% | flow-10 |
-| idle and decomposition power | 15% and 40% of full load | 7.3% and 30.5% (standard cells, full load 28.4 mW at TT, routed netlist with parasitics); sign-off's workload power with the SRAMs 74.5 mW | flow-10 |
-| flops behind clock gates | 90% at least | 99.7% | flow-10 |
-| window read to pixel | 9 cycles at most | 7 cycles at full rate, 8 at most with stalls | flow-10 |
+| core clock, SS 0.63 V 100 C | 889 ps | setup WNS -38.4 ps (15 of 22,128 endpoints, fill pin gate enables); +83.5 ps at TT, +144.8 ps at FF | flow-12 |
+| hold | 0 ps | -0.8 ps at SS, -0.2 ps at FF (one endpoint, `fill_data[384]`), +0.3 ps at TT; shift mode the same | flow-12 |
+| port skew | 44.45 ps | 65.8 ps at SS (289 of 916 port registers over), 54.3 ps at TT, 53.1 ps at FF | flow-12 |
+| clock-pin slew, TT | 60 ps | 72.2 ps, 2 of 9,875 pins over | flow-12 |
+| register clock | 10 ns, asynchronous | crossings pass (6 of 6) | flow-12 |
+| modes | `func`, `shift` | both judged; sdc, constrained and exceptions pass | flow-12 |
+| full scan | 16 chains | 16 chains, regrouped by clock net; shift through every chain of the final netlist passes (9,877 bits); the reset synchronizers' four flops left out | flow-12 |
+| outline | 1.5:1 at 56% | 264.6 x 176.4 um, 54.9% in sign-off's count | flow-12 |
+| pin edges | north, south, east by interface | pass | `make check-floorplan` on flow-12 |
+| routing layers | M1 to M7, supply M8 and M9 | routing check passes: 0 opens or shorts; 703,519 um of wire, 813,380 vias | flow-12 |
+| DRC, LVS | no class beyond a stock block's | LVS passes; DRC: no judged marker (98 of 486 windows drawn) | flow-12 |
+| static IR drop | 3% per rail | VDD 3.04% (over), VSS 1.73% | flow-12 |
+| SLVT share | 25% of cells at most | 2.0% | flow-12 |
+| idle and decomposition power | 15% and 40% of full load | power ratios pass (own check on flow-12); table with figures in the specification from flow-10: 7.3% and 30.5%; sign-off's workload power with the SRAMs 74.25 mW | flow-12, flow-10 |
+| flops behind clock gates | 90% at least | 99.7% | flow-12 |
+| window read to pixel | 9 cycles at most | 7 cycles at full rate, 8 at most with stalls | flow-12 |
 | output tile throughput | 384 cycles | 384 cycles | testbench `workload` |
 | layers tile throughput | 256 cycles | 256 cycles | testbench `workload` |
-| cells | about 50,000 | 62,656 at synthesis, 82,101 placed after the ECO | flow-10 |
+| cells | about 50,000 | 62,265 at synthesis, 76,025 placed after the ECO | flow-12 |
 
 Sign-off's source checks pass on this RTL: the testbench's twelve runs
 (16 of 16 items), coverage (100% of lines and branches) and mutants, with
 three survivors that no input within the specification exposes (see
-below). On flow-10's layout the gate-level bench (24 of 24),
-equivalence, RTL match, structure, LVS and routing pass.
-
-Open items stand in [signoff/pending](signoff/pending) with their figures.
+below). On flow-12's layout the gate-level bench (24 of 24), equivalence,
+RTL match, structure, LVS and routing pass.
 
 ## Surviving mutants
 
@@ -190,7 +208,7 @@ four-state, latency, SLVT and shift-reset checks with their bad cases, and
 |---|---|
 | `make signoff` | the flow to GDS, `signoff run` with every check in both modes, and the own checks |
 | `make final` | routed database, DEF, SPEF and GDS in `build/flow/` |
-| `make place`, `make clock`, `make route`, `make eco` | the flow up to that stage |
+| `make place`, `make clock`, `make clock-balance`, `make route-global`, `make route`, `make eco` | the flow up to that stage |
 | `make bench`, `make mutants` | the testbench's twelve runs and the mutation check, through `signoff` |
 | `make check-floorplan` | outline, utilization, keep-outs, pin sides, macro orientation, routing layers and scan chains |
 | `make check-clock-gating` | share of flops behind a clock gate |
