@@ -165,9 +165,16 @@ power ratios); ``make signoff`` exited with 2 because of the verdict.
   of 538.0 ps); 54.3 ps at TT and 53.1 ps at FF, 3 over
   (``u_warp.u_fill.pin_valid_reg``). Clock-pin slew 72.2 ps at TT against
   60 ps on 2 of 9,875 pins (``u_warp.u_sequencer.reads_open_reg``). The
-  balancing on global routes had left 43 port flops over on its estimate;
-  the ECO then gave six fill pin gates a late clock. Which step moved the
-  289 has not been traced.
+  balancing on global routes had left 43 port flops over on its estimate.
+  From sign-off's register latencies at SS (``timing/func/SS/sta.tsv``):
+  224 of the 289 are fill pin registers of seven groups, up to +66 ps;
+  six of these groups sit behind the gates to which the ECO gave a late
+  clock (``eco_clock_delay_0`` to ``_5`` drive ``g_pin[13]``, ``[14]``,
+  ``[15]``, ``[2]``, ``[12]`` and one more), whose guard measured the
+  arrival through the new buffer before that net had parasitics, and the
+  seventh is group 3, 60 ps late since the clock stage. The rest are 56
+  ``layer_data`` output registers (+46 ps), the camera and background
+  ready flops (63 ps early) and the fill ``pin_valid`` flop (+52 ps).
 * electrical: 16 pins over the 320 ps slew limit at SS (worst 360.2 ps),
   none at TT or FF; capacitance passes at every corner.
 * ir: VDD 3.04% against 3% (21.3 mV in the north-west corner above the

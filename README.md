@@ -55,8 +55,9 @@ figures; sign-off's workload power on flow-12 is 74.25 mW (flow-10:
   -0.2 ps at FF on one input pin register. No register-to-register path
   fails at any corner.
 * clocks: port skew 65.8 ps at SS (289 of 916 port registers over
-  44.45 ps), 54.3 ps at TT and 53.1 ps at FF (3 over); clock-pin slew
-  72.2 ps at TT on 2 pins.
+  44.45 ps, 224 of them fill pin registers behind the six gates that the
+  ECO delayed and fill pin group 3), 54.3 ps at TT and 53.1 ps at FF (3
+  over); clock-pin slew 72.2 ps at TT on 2 pins.
 * electrical: 16 pins over the 320 ps slew limit at SS.
 * ir: VDD drop 3.04% against 3% since the M8 straps were narrowed for
   M6.W.2.
