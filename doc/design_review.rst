@@ -96,8 +96,8 @@ severity, the fix, and the testbench run (``+test=NAME`` of
        setup path (flow-10, -53.2 ps).
      - standard-cell power of the ``workload``, ``decomp`` and ``idle``
        runs with and without the ANDs on the synthesis netlist
-       (runs/isolation.rst); placed and routed timing of the multiply
-       stages on flow-11
+       (runs/isolation.rst); sign-off's timing of flow-12, where no
+       register-to-register path fails at any corner (runs/flow_12.rst)
    * - R11
      - Fill and warp waiting for each other at the banks lose cycles, and an
        early issue reads the previous tile.
