@@ -234,3 +234,14 @@ on the same database and commit gave SIGNOFF FAIL with 25 checks passed
 failed: ir, drc (the stale M6.W.2 pending row, as above), slack, clocks and
 electrical, with the same figures as the record run: under ``--release``
 no pending row stands. This is release 1.0's verdict.
+
+Pending rows checked
+--------------------
+
+After the pending rows were rewritten (commit a47d5f2: drc removed, ir
+added, slack, clocks and electrical with flow-12's figures),
+``signoff run signoff/tapiolite.toml -D build=build/flow --only
+slack,clocks,electrical,ir,drc`` on the same database gave SIGNOFF PARTIAL:
+drc passes (3 of 3), and ir, slack, clocks and electrical are open under
+their rows. With the other checks as in the record run, a full run on this
+database would end SIGNOFF OPEN, not PASS; no such full run has been made.

@@ -28,8 +28,13 @@ from commit 2657e08 (flow inputs identical to b9d7052). Its verdict is
 SIGNOFF FAIL with 24 checks passed; failed: ir and drc; open: slack,
 clocks and electrical. The drc failure is only the pending row for the
 old M6.W.2 markers, which no longer fail and whose row is now removed;
-the ir miss (VDD 3.04% against 3%) now has a pending row. Every own check
-passed on flow-12's final database.
+the ir miss (VDD 3.04% against 3%) now has a pending row. A run of
+`--only slack,clocks,electrical,ir,drc` with the new rows passed drc and
+left the other four open, so the design now stands at SIGNOFF OPEN on
+flow-12's database (no full run with the new rows has been made). Every
+own check passed on flow-12's final database. Local CI (`.ci/run` with an
+empty HOME) passed on commit a47d5f2; the commits after it change
+documents and signoff/pending only.
 
 ### Release 1.0
 
