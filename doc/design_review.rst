@@ -83,8 +83,8 @@ severity, the fix, and the testbench run (``+test=NAME`` of
        ready, with the gate beside the pins.
      - power of the ``idle``, ``decomp`` and ``workload`` runs on the
        routed netlist with its parasitics (``make check-power``): idle
-       7.3% and decomposition alone 30.5% of full load on flow-10 (7.2% and
-       30.7% on flow-9)
+       7.5% and decomposition alone 31.1% of full load on flow-12 (7.3%
+       and 30.5% on flow-10)
    * - R10
      - One valid flop per stage drives about 390 isolation AND inputs across
        a 94 um channel.

@@ -580,43 +580,46 @@ order of the table below, so the table can be replaced from its output.
      - netlist
    * - ``workload``
      - TT
-     - 28.37
+     - 28.05
      - 31.56
-     - 59.93
-     - flow-10
+     - 59.61
+     - flow-12
      - final.v + final.spef
    * - ``decomp``
      - TT
-     - 8.66
+     - 8.71
      - 31.55
-     - 40.21
-     - flow-10
+     - 40.26
+     - flow-12
      - final.v + final.spef
    * - ``idle``
      - TT
-     - 2.07
+     - 2.11
      - 31.55
-     - 33.62
-     - flow-10
+     - 33.66
+     - flow-12
      - final.v + final.spef
    * - ``workload``
      - SS
-     - 22.61
+     - 22.46
      - 31.56
-     - 54.16
-     - flow-10
+     - 54.02
+     - flow-12
      - final.v + final.spef
    * - ``workload``
      - FF
-     - 36.75
+     - 36.36
      - 31.56
-     - 68.31
-     - flow-10
+     - 67.92
+     - flow-12
      - final.v + final.spef
 
 The specification's ratios are those of the standard cells at TT. On
-flow-10 idle is 7.3% of full load (limit 15%) and decomposition alone
-30.5% (limit 40%).
+flow-12 idle is 7.5% of full load (limit 15%) and decomposition alone
+31.1% (limit 40%); flow-10 gave 7.3% and 30.5%. Sign-off's own power
+figure for the ``workload`` run at TT, with its own activity and the
+SRAMs' view, is 74.25 mW on flow-12; the difference to this table's
+59.61 mW lies mostly in the SRAMs and has not been traced.
 
 The SRAM column, and the totals that include it, are estimates. The
 macros have a typical view only (0.7 V, 25 C), and the flow reads that

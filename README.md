@@ -48,9 +48,11 @@ allow no pending row. The hand-off views (`make views`:
 GDS, LEF abstract, SS and FF Liberty, netlists, SPEF and one SDC per mode)
 build from flow-12's final database, and the committed LEF and Liberty in
 `views/` are that database's (sign-off's `rebuilt` check passes). The
-power table in the specification and the integration notes
-([doc/integration.rst](doc/integration.rst)) still give flow-10's
-figures; sign-off's workload power on flow-12 is 74.25 mW (flow-10:
+power table in the specification gives flow-12's figures
+(`make power-table POWER_RUN=flow-12`: 28.05 mW of standard cells at TT
+on full load, idle 7.5% and decomposition 31.1% of it); the integration
+notes ([doc/integration.rst](doc/integration.rst)) still give flow-10's
+timing figures. Sign-off's workload power on flow-12 is 74.25 mW (flow-10:
 74.5 mW).
 
 ### Open, each in [signoff/pending](signoff/pending)
@@ -115,7 +117,7 @@ block's flat timing; there is no separate flat-timing script.
 | DRC, LVS | no class beyond a stock block's | LVS passes; DRC: no judged marker (98 of 486 windows drawn) | flow-12 |
 | static IR drop | 3% per rail | VDD 3.04% (over), VSS 1.73% | flow-12 |
 | SLVT share | 25% of cells at most | 2.0% | flow-12 |
-| idle and decomposition power | 15% and 40% of full load | power ratios pass (own check on flow-12); table with figures in the specification from flow-10: 7.3% and 30.5%; sign-off's workload power with the SRAMs 74.25 mW | flow-12, flow-10 |
+| idle and decomposition power | 15% and 40% of full load | 7.5% and 31.1% (standard cells, full load 28.05 mW at TT, routed netlist with parasitics); sign-off's workload power with the SRAMs 74.25 mW | flow-12 |
 | flops behind clock gates | 90% at least | 99.7% | flow-12 |
 | window read to pixel | 9 cycles at most | 7 cycles at full rate, 8 at most with stalls | flow-12 |
 | output tile throughput | 384 cycles | 384 cycles | testbench `workload` |
