@@ -187,7 +187,9 @@ macro must lie on the block's M9 straps of the same net, and its M8 must
 either stop at the outline or lie on the block's M8 straps. The block's
 static IR drop is computed with ideal supplies at its M9 pins. The drop of
 the SoC grid up to those pins adds to it, so the SoC grid may take only
-what the block's figure leaves of the specification's 3% per rail.
+what the block's figure leaves of the specification's 3% per rail. On
+flow-12 that figure is 3.04% on VDD, over the limit on its own, and 1.73%
+on VSS: the grid is open on this point (signoff/pending, row ir).
 
 Clocks
 ------
@@ -199,7 +201,8 @@ SoC need hold no relation between them. In scan shift both run at 10 ns.
 Each instance builds its own clock trees, and the delay from a clock pin
 to the block's registers is large. The timing models carry it as
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on each clock
-pin. In the views of flow-10 (rising edge, ps):
+pin. In the views of flow-12 (rising edge, ps; flow-10's views gave
+610.0 ps for the SS maximum of ``clk``):
 
 .. list-table::
    :header-rows: 1
@@ -210,15 +213,15 @@ pin. In the views of flow-10 (rising edge, ps):
      - FF min
      - FF max
    * - ``clk``
-     - 426.3
-     - 610.0
-     - 230.8
-     - 364.7
+     - 426.4
+     - 653.8
+     - 236.5
+     - 374.0
    * - ``reg_clk``
-     - 121.9
-     - 144.0
-     - 68.0
-     - 78.0
+     - 122.5
+     - 144.8
+     - 68.4
+     - 78.7
 
 The SoC's clock tree must treat each instance's ``clk`` and ``reg_clk``
 pins as sinks with that insertion delay of their own (OpenROAD's
@@ -321,18 +324,18 @@ the resets directly, bypassing the synchronizers. In capture
 
    * - chains
      - clock
-     - flops each (flow-10)
-   * - 0, 1, 3, 5, 7, 9, 11, 13
+     - flops each (flow-12)
+   * - 0 to 3, 5 to 8, 10 to 13
      - ``clk``
-     - 657
-   * - 2, 4, 6, 8, 10, 12, 14
+     - 653
+   * - 4, 9, 14
      - ``clk``
-     - 656
+     - 652
    * - 15
      - ``reg_clk``
      - 79
 
-That is 9,927 scan flops. The four flops of the two reset synchronizers
+That is 9,871 scan flops (the stitching log of flow-12). The four flops of the two reset synchronizers
 are not scanned. The scan flop has only an inverted output, so every link
 inverts, and a chain of odd length returns its data inverted at
 ``scan_out``. The chains are stitched after global placement and regrouped

@@ -51,8 +51,8 @@ build from flow-12's final database, and the committed LEF and Liberty in
 power table in the specification gives flow-12's figures
 (`make power-table POWER_RUN=flow-12`: 28.05 mW of standard cells at TT
 on full load, idle 7.5% and decomposition 31.1% of it); the integration
-notes ([doc/integration.rst](doc/integration.rst)) still give flow-10's
-timing figures. Sign-off's workload power on flow-12 is 74.25 mW (flow-10:
+notes ([doc/integration.rst](doc/integration.rst)) give flow-12's clock
+insertion delays, scan chain lengths and drop. Sign-off's workload power on flow-12 is 74.25 mW (flow-10:
 74.5 mW).
 
 ### Open, each in [signoff/pending](signoff/pending)
