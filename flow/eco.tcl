@@ -1,7 +1,7 @@
 # ECO round on the routed database: repair of what extraction shows; route_eco.tcl routes the touched nets
 source flow/setup.tcl
 set ::clock_tree_built 1
-open_stage route
+open_stage route later
 set block [ord::get_db_block]
 set route_threads 12
 if {[info exists ::env(ROUTE_THREADS)]} {
@@ -13,12 +13,15 @@ set_routing
 # Parasitics extracted from the routed database
 read_spef -corner ss $build_dir/route.spef
 read_spef -corner ff $build_dir/route.spef
+# The port budgets' reference register is picked on the extracted parasitics, as at sign-off.
+read_constraints
 set setup_slack [sta::worst_slack -corner ss -max]
 set hold_slack [sta::worst_slack -corner ff -min]
-puts [format "routed: setup %.1f ps at SS, hold %.1f ps at FF" $setup_slack $hold_slack]
+set slew_violations [sta::max_slew_violation_count]
+puts [format "routed: setup %.1f ps at SS, hold %.1f ps at FF, %d slew violations" $setup_slack $hold_slack $slew_violations]
 
 # Repair only what fails
-if {$setup_slack < 0 || $hold_slack < 0} {
+if {$setup_slack < 0 || $hold_slack < 0 || $slew_violations > 0} {
   # Each cell's master, place and nets, so that the changed ones can be found
   proc cell_state {inst} {
     set nets {}
@@ -40,8 +43,11 @@ if {$setup_slack < 0 || $hold_slack < 0} {
   # pin moves the gate and its own flops later, which their input paths
   # also welcome; at most three rounds. Sign-off wants port flops within
   # 44.45 ps of the flops' mean, so a gate gets a buffer only while its
-  # latest flop stays 20 ps inside that (flow-7's three unguarded rounds
-  # left fill pin flops 147 ps late).
+  # latest flop, with 30 ps for the buffer, stays 10 ps inside that (flow-7's
+  # three unguarded rounds left fill pin flops 147 ps late). The buffer is
+  # counted in advance because its new net has no extracted parasitics: on
+  # flow-12 a guard that measured the flops after each round, 20 ps inside,
+  # passed six fill pin groups that sign-off then read up to 66 ps late.
   proc rise_arrival {pin} {
     with_output_to_variable report [list report_arrival -scene ss [get_pins $pin]]
     foreach line [split $report "\n"] {
@@ -101,7 +107,7 @@ if {$setup_slack < 0 || $hold_slack < 0} {
         lassign [rise_arrival [$flop getName]/CLK] clock arrival
         if {$arrival > $latest} { set latest $arrival }
       }
-      if {$latest > $flop_mean + 44.45 - 20.0} {
+      if {$latest + 30.0 > $flop_mean + 44.45 - 10.0} {
         incr held
         continue
       }
@@ -153,7 +159,7 @@ if {$setup_slack < 0 || $hold_slack < 0} {
         lassign [rise_arrival [$flop getName]/CLK] clock arrival
         if {$arrival > $latest} { set latest $arrival }
       }
-      if {$latest > $flop_mean + 44.45 - 20.0} continue
+      if {$latest + 30.0 > $flop_mean + 44.45 - 10.0} continue
       lappend chosen $inst
     }
     if {![llength $chosen]} break
@@ -186,8 +192,11 @@ if {$setup_slack < 0 || $hold_slack < 0} {
   # The margins cover the routing of the touched nets: on flow-10's database
   # the repair's +0.07 ps setup and +8.0 ps hold read -26.0 and +1.2 ps once
   # those nets were routed (runs/eco_incremental.rst).
+  # The slew margin covers the routing of the touched nets: flow-12 repaired
+  # 76 slew nets here and sign-off still found 16 pins up to 360.2 ps
+  # against the 320 ps limit, 12.5% over.
   set setup_repair {repair_timing -setup -repair_tns 100 -setup_margin 15 -skip_buffering -skip_gate_cloning}
-  foreach step [list {repair_design} $setup_repair {repair_timing -hold -hold_margin 10} $setup_repair] {
+  foreach step [list {repair_design -slew_margin 15} $setup_repair {repair_timing -hold -hold_margin 10} $setup_repair] {
     if {[catch $step message]} {
       puts "ECO: '$step' stopped: $message"
     }

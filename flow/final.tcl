@@ -1,7 +1,7 @@
 # Final database and DEF, then timing on extracted parasitics
 source flow/setup.tcl
 set ::clock_tree_built 1
-open_stage eco
+open_stage eco later
 set block [ord::get_db_block]
 
 # Net names that are port names
@@ -28,5 +28,7 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/final.spef
 read_spef -corner ss $build_dir/final.spef
 read_spef -corner ff $build_dir/final.spef
+# The port budgets' reference register is picked on the extracted parasitics, as at sign-off.
+read_constraints
 report_stage final
 report_clock_skew -setup > $build_dir/reports/final.skew.rpt

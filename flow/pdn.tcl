@@ -26,6 +26,12 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 # 1.11% on VSS with them.
 add_pdn_stripe -grid core -layer M8 -nets {VDD} -width 0.576 -pitch 10.8 -offset 2.75
 add_pdn_stripe -grid core -layer M8 -nets {VSS} -width 0.576 -pitch 10.8 -offset 8.15
+# One more VDD strap above the top VSS strap. The top VDD strap of the pitch
+# lies 7.2 um below the core's top edge, and the channel between the two tile
+# buffers, which has one M5 strap of each net, drew its top rows' current
+# along that M5 from there: flow-12's worst VDD drop, 3.04% at (19.2, 173.6)
+# um, against 1.73% on VSS, whose top strap is 1.6 um from the edge.
+add_pdn_stripe -grid core -layer M8 -nets {VDD} -width 0.288 -pitch 10.8 -offset 171.6
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 8.4 -pitch 20.0 -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

@@ -16,10 +16,12 @@
 # from the balanced database.
 source flow/setup.tcl
 set ::clock_tree_built 1
-open_stage clock
+open_stage clock later
 set_routing
 global_route -congestion_iterations 50
 estimate_parasitics -global_routing
+# The port budgets' reference register is picked on these routes.
+read_constraints
 report_stage clock_balance_before
 
 source flow/clock_balance.tcl

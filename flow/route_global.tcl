@@ -1,7 +1,7 @@
 # Global routing, repair on its parasitics, and global routing again
 source flow/setup.tcl
 set ::clock_tree_built 1
-open_stage clock_balanced
+open_stage clock_balanced later
 
 # The placement estimate counts 0.17 fF/um along a net's Steiner tree. On
 # flow-7's routed wires, extraction showed setup at -426 ps and hold at
@@ -18,6 +18,8 @@ set_routing
 global_route -congestion_iterations 50 -verbose \
   -congestion_report_file $build_dir/reports/route_global_first.congestion.rpt
 estimate_parasitics -global_routing
+# The port budgets' reference register is picked on these routes.
+read_constraints
 report_stage route_global_first
 
 

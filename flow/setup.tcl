@@ -11,13 +11,27 @@ foreach lib [concat [cell_libs FF $timing_flavours] $macro_libs] {
   read_liberty -corner ff $lib
 }
 
-# Open a stage's database with its constraints and wire parasitics
-proc open_stage {name} {
+# Open a stage's database with its wire parasitics and constraints
+# The port budgets count from the register nearest the clock's mean arrival
+# (at_mean_arrival), which the SDC picks as it is read, from the parasitics
+# that the session has then. flow-12's stages read it before any: the
+# register was picked on wire-less latencies, and the final report read the
+# fill gate enables at -132.3 ps where sign-off, which reads the SDC after
+# the SPEF, read -38.4 ps. With "placement" the placement estimate comes
+# first; with "later" the stage reads the constraints itself once its
+# parasitics are in (global routes or extraction), since OpenSTA can't
+# replace an input delay that has a reference pin.
+proc open_stage {name {parasitics placement}} {
   global build_dir dont_use_cells
   read_db $build_dir/$name.odb
-  read_constraints
   set_parasitics
   set_dont_use $dont_use_cells
+  if {$parasitics eq "placement"} {
+    estimate_parasitics -placement
+    read_constraints
+  } elseif {$parasitics ne "later"} {
+    error "open_stage: parasitics must be placement or later, not $parasitics"
+  }
 }
 
 # The functional constraints as the flow uses them
