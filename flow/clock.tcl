@@ -21,6 +21,100 @@ foreach inst [$block getInsts] {
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_R -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R} \
   -sink_clustering_enable -repair_clock_nets
 
+# Gates enabled from an input port drive their flops directly
+# The port budget counts from the flops' mean arrival, and a gate's enable
+# must meet setup at the gate's own clock pin. The builder hung each fill pin
+# gate (ICGx1) above a tree of its own for its 32 flops, so the gate was
+# clocked about 200 ps ahead of them and the enable from fill_valid missed
+# setup by 38.4 ps at flow-12's sign-off. Such a gate becomes an ICGx5
+# that drives its flops on one net, beside them, with the tree below it
+# taken out (23 fF: 63 ps and a 74 ps transition at SS, 46 ps at TT, in the
+# kit's Liberty); the balancing below then hangs its clock pin where its
+# flops meet the mean. The ICGx5 keeps the ICGx1's 2.1 fF clock pin: a
+# trial with ICGx8DC (5.6 fF) slowed the taps that the gates were hung on,
+# and other port groups went up to 97 ps late. Gates with more than 48
+# flops keep their trees.
+proc port_gates {} {
+  set inputs {}
+  foreach port [all_inputs -no_clocks] {
+    if {[regexp {^(scan_|rst_n|reg_rst_n)} [get_full_name $port]]} continue
+    lappend inputs $port
+  }
+  set enables {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      lappend enables [get_pins [$inst getName]/ENA]
+    }
+  }
+  set gates {}
+  foreach path_end [find_timing_paths -from $inputs -to $enables -path_delay max \
+      -group_path_count 100000 -endpoint_path_count 1] {
+    dict set gates [sta::sta_to_db_inst [[$path_end pin] instance]] 1
+  }
+  return [dict keys $gates]
+}
+set direct_gates 0
+foreach gate [port_gates] {
+  set gclk [[$gate findITerm GCLK] getNet]
+  set cells {}
+  set flops {}
+  set nets [list $gclk]
+  set below {}
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set cell [$iterm getInst]
+      set master [[$cell getMaster] getName]
+      if {[string match *DFF* $master] || [string match SDF* $master]} {
+        lappend flops $cell
+      } elseif {[string match BUF* $master]} {
+        lappend cells $cell
+        set out [[$cell findITerm Y] getNet]
+        lappend below $out
+        lappend nets $out
+      } else {
+        # the builder's load cells
+        lappend cells $cell
+      }
+    }
+  }
+  if {[llength $flops] > 48 || ![llength $flops]} {
+    puts "port gate [$gate getName]: [llength $flops] flops, tree kept"
+    continue
+  }
+  foreach flop $flops {
+    set clock_pin [$flop findITerm CLK]
+    $clock_pin disconnect
+    $clock_pin connect $gclk
+  }
+  foreach cell $cells {
+    odb::dbInst_destroy $cell
+  }
+  foreach net $below {
+    if {$net ne "NULL"} { odb::dbNet_destroy $net }
+  }
+  $gate swapMaster [$db findMaster ICGx5_ASAP7_75t_R]
+  # The gate moves to its flops' median place, which the bulk of them sets
+  # (fill pin gate 0 also clocks the beat counter, 16 flops some 40 um from
+  # its 32 pin flops); the legalizer finds the site.
+  set xs {}
+  set ys {}
+  foreach flop $flops {
+    set box [$flop getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  set count [llength $flops]
+  set middle [expr {$count / 2}]
+  $gate setLocation [lindex [lsort -integer $xs] $middle] [lindex [lsort -integer $ys] $middle]
+  puts [format "port gate %s: %d flops driven directly, %d tree cells taken out" [$gate getName] $count [llength $cells]]
+  incr direct_gates
+}
+puts "port gates driving their flops directly: $direct_gates"
+
 # Stray sinks back to a near leaf of their own tree
 # The builder's sink clustering can put a lone register far from the rest of
 # its leaf: on flow-9 u_warp.fg_wdata[255]_reg hung 80 um from its leaf
