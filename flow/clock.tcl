@@ -394,15 +394,18 @@ set port_flop_list [port_flops]
 # one. (At 30 um, 60 groups qualified on flow-10's placement, most of them
 # with clock slews well inside the limit.) Port registers are left alone:
 # the buffer's delay would take them off the mean that their budgets count from.
+# Far sinks that lie apart get a buffer each: on flow-12 one buffer at the
+# centroid of two registers at (66, 153) um and u_warp.u_sequencer.
+# reads_open_reg at (126, 94) um drove 18 fF of wire, and that register's
+# clock slew was 72.2 ps at TT. The far sinks are taken in clusters: each
+# cluster is the first sink left and every other one within 30 um of it.
 set far_buffers 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {![string match clkbuf* [$inst getName]] && ![string match ICG* $master]} continue
   set out [[$inst findITerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]] getNet]
   if {$out eq "NULL"} continue
-  set far_pins {}
-  set sum_x 0.0
-  set sum_y 0.0
+  set far_sinks {}
   foreach iterm [$out getITerms] {
     if {![$iterm isInputSignal]} continue
     set sink [$iterm getInst]
@@ -410,18 +413,36 @@ foreach inst [$block getInsts] {
     if {![string match *DFF* $sink_master] && ![string match SDF* $sink_master]} continue
     if {[inst_distance $sink $inst] <= 40.0} continue
     if {[lsearch -exact $port_flop_list $sink] >= 0} continue
-    lappend far_pins [get_pins [$sink getName]/CLK]
-    set box [$sink getBBox]
-    set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
-    set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+    lappend far_sinks $sink
   }
-  if {![llength $far_pins]} continue
-  set count [llength $far_pins]
-  set location [list [ord::dbu_to_microns [expr {round($sum_x / $count)}]] [ord::dbu_to_microns [expr {round($sum_y / $count)}]]]
-  puts [format "far sinks of %s: %d, buffered at %.1f %.1f" [$out getName] $count {*}$location]
-  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins $far_pins -location $location \
-    -buffer_name clock_far_$far_buffers -net_name clock_far_net_$far_buffers
-  incr far_buffers
+  while {[llength $far_sinks]} {
+    set seed [lindex $far_sinks 0]
+    set cluster {}
+    set rest {}
+    foreach sink $far_sinks {
+      if {[inst_distance $sink $seed] <= 30.0} {
+        lappend cluster $sink
+      } else {
+        lappend rest $sink
+      }
+    }
+    set far_sinks $rest
+    set far_pins {}
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach sink $cluster {
+      lappend far_pins [get_pins [$sink getName]/CLK]
+      set box [$sink getBBox]
+      set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+      set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+    }
+    set count [llength $far_pins]
+    set location [list [ord::dbu_to_microns [expr {round($sum_x / $count)}]] [ord::dbu_to_microns [expr {round($sum_y / $count)}]]]
+    puts [format "far sinks of %s: %d, buffered at %.1f %.1f" [$out getName] $count {*}$location]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins $far_pins -location $location \
+      -buffer_name clock_far_$far_buffers -net_name clock_far_net_$far_buffers
+    incr far_buffers
+  }
 }
 puts "far clock sink groups buffered: $far_buffers"
 estimate_parasitics -placement

@@ -199,14 +199,30 @@ proc rehang {iterm error taps radius} {
 }
 set rehang_buffers 0
 
-# Mean error of a group of flops against the flops' mean
+# Where a group is aimed, in ps after the flops' mean
+# The flops of a gate enabled from an input port (an ICGx5, which the clock
+# stage makes of such gates alone) are aimed 15 ps late: the enable's budget
+# counts from the mean and its setup check is at the gate's clock pin, so
+# each ps that the gate comes later is a ps for the enable path (flow-13's
+# clock stage read -20.3 ps there with the groups brought from the early
+# side to 15 ps before the mean). 15 ps keeps them 29 ps inside the port
+# skew limit of 44.45 ps.
+proc group_target {flops} {
+  set gate [clock_gate_of [lindex $flops 0]]
+  if {$gate ne "" && [[$gate getMaster] getName] eq "ICGx5_ASAP7_75t_R"} {
+    return 15.0
+  }
+  return 0.0
+}
+
+# Mean error of a group of flops against where it is aimed
 proc group_error {flops mean} {
   set sum 0.0
   foreach inst $flops {
     lassign [clock_arrival [$inst getName]/CLK] clock arrival
     set sum [expr {$sum + $arrival}]
   }
-  return [expr {$sum / [llength $flops] - $mean}]
+  return [expr {$sum / [llength $flops] - $mean - [group_target $flops]}]
 }
 
 proc port_spread {flops mean} {
@@ -287,10 +303,13 @@ proc balance {items label radius} {
     set moved {}
     foreach {iterm flops limit} $items {
       set error [group_error $flops $flop_arrival]
-      if {abs($error) <= $limit} continue
+      # A group aimed off the mean is held within 15 ps of its aim and
+      # brought onto it; the others are brought to within 15 ps of the
+      # mean, not onto it, so that the moves stay small.
+      set aimed [expr {[group_target $flops] != 0.0}]
+      if {abs($error) <= ($aimed ? 15.0 : $limit)} continue
       set old_net [$iterm getNet]
-      # Brought to within 15 ps of the mean, not onto it, so that the moves stay small
-      set correction [expr {$error > 0 ? $error - 15.0 : $error + 15.0}]
+      set correction [expr {$aimed ? $error : ($error > 0 ? $error - 15.0 : $error + 15.0)}]
       set result [rehang $iterm $correction $taps $radius]
       if {$result ne "0"} {
         lappend moved $iterm $flops $old_net $error $result
