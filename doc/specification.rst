@@ -395,12 +395,18 @@ M9, whose straps are the block's supply pins. Signals use M1 to M7.
 
 * M5: 0.12 um straps, one pair every 5.4 um, joined to the rails by stacked
   vias; M6: 0.288 um straps, one pair every 5.4 um, joined to M5.
-* M8: 1.6 um straps, one of each net every 10.8 um, in the 4.7 um gaps
+* M8: 0.576 um straps, one of each net every 10.8 um, in the 4.7 um gaps
   between the M6 pairs, so that the stacked vias from M5 to M8 never land on
   an M6 strap of the other net. No row is then more than 5.4 um of M5 from
   its net's M8. With one strap of each net every 20 um (flow-9), sign-off read
   7.97% of drop on VDD in the top rows between the tile buffers, 18 um from
-  the nearest VDD strap, and 4.38% on VSS.
+  the nearest VDD strap, and 4.38% on VSS. The straps were 1.6 um wide up
+  to flow-10, whose stacks' M6 pads then broke M6.W.2 (at most 0.64 um
+  across); at 0.576 um sign-off read 3.04% on VDD in the channel between the
+  tile buffers at the top edge (flow-12), where the top VDD strap of the
+  pitch lies 7.2 um below the core's edge. One more VDD strap, 0.288 um wide,
+  runs 1 um above the top VSS strap (centre y = 173.76 um); at 0.576 um the
+  grid builder left it out for its spacing to the VSS strap.
 * M9: 1.6 um straps, one of each net every 20 um; M8 and M9 carry the pins.
 * Macros have a grid of their own (M5 only, joined to their M4 bars and to
   M8). Its M6 straps of flow-9 met the core's off pitch at each halo edge,
@@ -449,14 +455,39 @@ path more of the cycle.
 The mean arrival at the flops is about 580 ps at SS, which is long for an
 889 ps cycle. The 5% derate then costs about 55 ps on every port path, since
 the port budgets count from the mean arrival and the input's clock shares
-no path with the flop's. The gates of input pin registers get their clock
-well ahead of their flops. A gate whose enable comes from a port therefore
-has few flops behind it (the fill pin register has a gate for each 32 bits)
-so that its own branch is short, and the ECO round delays the clock of any
-gate whose enable still misses setup.
+no path with the flop's. A gate's enable is checked at the gate's own
+clock pin, which the builder puts a whole branch ahead of the gate's flops:
+on flow-12 the fill pin gates were about 200 ps ahead, and their enables
+from ``fill_valid`` kept about 140 ps of the cycle after the 445 ps input
+budget, the uncertainty and the gate's setup time. A gate whose enable
+comes from a port therefore has few flops behind it (the fill pin register
+has a gate for each 32 bits), and after the tree is built each such gate
+with at most 48 flops becomes an ICGx5 beside them that drives them on one
+net, with the builder's branch below it taken out (20 gates: the sixteen
+fill pin gates and four control gates of the camera, background and mesh
+inputs). The ICGx5 keeps the ICGx1's 2.1 fF clock pin and drives 23 fF in
+63 ps at SS; the ICGx8DC, faster still, has a 5.6 fF clock pin, which
+slowed the taps that the gates were hung on, and a setup time of about
+120 ps against the ICGx5's 70 to 80 ps. The balancing then hangs each such
+gate's clock pin where its flops land 15 ps after the mean (not on it), so
+that the enable gets those 15 ps; the port skew limit keeps 29 ps. The ECO
+round delays the clock of a gate whose enable still misses setup, while
+its flops stay 10 ps inside the skew limit with 30 ps counted for the
+buffer.
+
+Far sinks of a tree net, more than 40 um from its driver, get a BUFx4 per
+cluster of sinks within 30 um of each other. One buffer at the centroid of
+all of them (flow-12) sat between ``u_warp.u_sequencer.reads_open_reg``
+and two registers 80 um away, and drove 18 fF of wire: that register's
+clock slew was 72.2 ps at TT.
 
 After the tree the constraints are read again with ``clock_tree_built``
-set, so the port budgets count from the real mean arrival. Setup is then
+set, so the port budgets count from the real mean arrival. Each later stage
+reads them once its parasitics are in (global routes or extraction), since
+the SDC picks the register that the budgets count from as it is read: on
+flow-12 every stage read it before any parasitics, and the final stage's
+report read the fill gate enables at -132.3 ps where sign-off read
+-38.4 ps. Setup is then
 repaired, hold at FF with a 5 ps margin, and setup once more, because hold
 buffers on a shared input net cost setup at SS.
 

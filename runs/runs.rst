@@ -130,3 +130,12 @@ their typical-only views and are estimates.
      - 0 judged markers
      - 10,773
      - :doc:`flow_12`
+   * - flow-13
+     - GDS (make final at 858c808; the stages' own figures, no sign-off; port gates drive their flops, constraints after parasitics, top VDD strap)
+     - -50.0
+     - -105.2
+     - -10.3 (FF)
+     - 0
+     - not run
+     - 10,776 (after global routing)
+     - :doc:`flow_13`

@@ -36,6 +36,15 @@ own check passed on flow-12's final database. Local CI (`.ci/run` with an
 empty HOME) passed on commit a47d5f2; the commits after it change
 documents and signoff/pending only.
 
+flow-13 ([runs/flow_13.rst](runs/flow_13.rst), `make final` at commit
+858c808) rebuilt the design with the fill pin gates driving their flops
+directly, the constraints read after each stage's parasitics, an added VDD
+strap at the top edge and a stricter ECO guard on gate delays. Its final
+report reads setup -50.0 ps at SS on 9 endpoints (flow-12's final report:
+-132.3 ps on 243) and hold -10.3 ps at FF; its views and `make signoff`
+were not run, so it has no sign-off verdict, and the rows below remain
+flow-12's. Local CI passed on commit 858c808.
+
 ### Release 1.0
 
 Release 1.0 is commit 2657e08 (tag `v1.0`): the RTL, constraints, flow and
