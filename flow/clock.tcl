@@ -53,7 +53,24 @@ proc port_gates {} {
   }
   return [dict keys $gates]
 }
+# Flops that capture an input port
+proc input_flops {} {
+  set inputs {}
+  foreach port [all_inputs -no_clocks] {
+    if {[regexp {^(scan_|rst_n|reg_rst_n)} [get_full_name $port]]} continue
+    lappend inputs $port
+  }
+  set flops {}
+  foreach path_end [find_timing_paths -from $inputs -path_delay max \
+      -group_path_count 100000 -endpoint_path_count 1] {
+    set inst [[$path_end pin] instance]
+    if {$inst ne "NULL"} { dict set flops [sta::sta_to_db_inst $inst] 1 }
+  }
+  return $flops
+}
+set captures [input_flops]
 set direct_gates 0
+set split_gates 0
 foreach gate [port_gates] {
   set gclk [[$gate findITerm GCLK] getNet]
   set cells {}
@@ -85,11 +102,6 @@ foreach gate [port_gates] {
     puts "port gate [$gate getName]: [llength $flops] flops, tree kept"
     continue
   }
-  foreach flop $flops {
-    set clock_pin [$flop findITerm CLK]
-    $clock_pin disconnect
-    $clock_pin connect $gclk
-  }
   foreach cell $cells {
     odb::dbInst_destroy $cell
   }
@@ -97,23 +109,55 @@ foreach gate [port_gates] {
     if {$net ne "NULL"} { odb::dbNet_destroy $net }
   }
   $gate swapMaster [$db findMaster ICGx5_ASAP7_75t_R]
-  # The gate moves to its flops' median place, which the bulk of them sets
-  # (fill pin gate 0 also clocks the beat counter, 16 flops some 40 um from
-  # its 32 pin flops); the legalizer finds the site.
-  set xs {}
-  set ys {}
+  # Flops that capture no input port get a copy of the gate of their own
+  # (same clock, enable and test enable). On flow-13 fill pin gate 0 drove
+  # its 32 pin flops and the 16 flops of the beat counter, some 40 um away:
+  # with 48 loads the gate was about 60 ps slower than the other pin gates,
+  # so its clock pin sat about 90 ps earlier for the same flop arrival, and
+  # its enable closed at -50.0 ps in the final report against -13.2 ps for
+  # the next gate. The copy takes the counter's load and its distance off
+  # the gate whose enable has the port's budget.
+  set captured {}
+  set inner {}
   foreach flop $flops {
-    set box [$flop getBBox]
-    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
-    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {[dict exists $captures $flop]} { lappend captured $flop } else { lappend inner $flop }
   }
-  set count [llength $flops]
-  set middle [expr {$count / 2}]
-  $gate setLocation [lindex [lsort -integer $xs] $middle] [lindex [lsort -integer $ys] $middle]
-  puts [format "port gate %s: %d flops driven directly, %d tree cells taken out" [$gate getName] $count [llength $cells]]
+  set groups [list $gate $gclk $captured]
+  if {[llength $captured] && [llength $inner]} {
+    set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_inner"]
+    foreach pin {CLK ENA SE} {
+      [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    set copy_net [odb::dbNet_create $block "[$gclk getName]_inner"]
+    $copy_net setSigType CLOCK
+    [$copy findITerm GCLK] connect $copy_net
+    $copy setPlacementStatus PLACED
+    lappend groups $copy $copy_net $inner
+    puts [format "port gate %s: %d flops that capture no input port moved to a copy of the gate" \
+      [$gate getName] [llength $inner]]
+    incr split_gates
+  } else {
+    set groups [list $gate $gclk $flops]
+  }
+  # Each gate moves to its flops' median place; the legalizer finds the site.
+  foreach {cell net cell_flops} $groups {
+    set xs {}
+    set ys {}
+    foreach flop $cell_flops {
+      set clock_pin [$flop findITerm CLK]
+      $clock_pin disconnect
+      $clock_pin connect $net
+      set box [$flop getBBox]
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    set middle [expr {[llength $cell_flops] / 2}]
+    $cell setLocation [lindex [lsort -integer $xs] $middle] [lindex [lsort -integer $ys] $middle]
+  }
+  puts [format "port gate %s: %d flops driven directly, %d tree cells taken out" [$gate getName] [llength $flops] [llength $cells]]
   incr direct_gates
 }
-puts "port gates driving their flops directly: $direct_gates"
+puts "port gates driving their flops directly: $direct_gates, of which split: $split_gates"
 
 # Stray sinks back to a near leaf of their own tree
 # The builder's sink clustering can put a lone register far from the rest of
@@ -464,8 +508,8 @@ balance $inner_items "inner gates" 40.0
 balance $inner_items "inner gates" 80.0
 set flop_arrival [flop_mean]
 puts [format "mean clk arrival at the flops after the inner gates: %.1f ps" $flop_arrival]
-balance $items "port groups" 40.0
-balance $items "port groups" 80.0
+balance $items "port groups" 40.0 1
+balance $items "port groups" 80.0 1
 
 # Delay buffers for early port registers
 # A port group still more than 30 ps ahead of the mean has no tap near enough

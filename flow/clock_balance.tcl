@@ -295,9 +295,14 @@ proc balance_groups {port_flop_list} {
 }
 
 # Four rounds of moves towards the mean; a move that leaves its group further
-# off than before is taken back.
-proc balance {items label radius} {
+# off than before is taken back. With guard set, a round after which more
+# port flops lie beyond 44.45 ps of the mean than before it is taken back
+# whole, and the rounds stop: a kept move loads its tap, and on flow-13's
+# first try at the clock stage the rounds within 80 um, each keeping one
+# move, took the port flops beyond the limit from 84 to 207.
+proc balance {items label radius {guard 0}} {
   global flop_arrival port_flop_list
+  lassign [port_spread $port_flop_list $flop_arrival] over_before worst_before
   for {set round 0} {$round < 4} {incr round} {
     set taps [clock_taps]
     set moved {}
@@ -323,13 +328,7 @@ proc balance {items label radius} {
     }
     foreach {iterm flops old_net old_error result} $moved is_worse $worse {
       if {$is_worse} {
-        $iterm disconnect
-        $iterm connect $old_net
-        if {$result ne "1"} {
-          set buffer_net [[$result findITerm Y] getNet]
-          odb::dbInst_destroy $result
-          odb::dbNet_destroy $buffer_net
-        }
+        take_back $iterm $old_net $result
       } else {
         incr kept
       }
@@ -338,7 +337,29 @@ proc balance {items label radius} {
     lassign [port_spread $port_flop_list $flop_arrival] over worst
     puts [format "%s within %.0f um, round %d (%d pins moved, %d kept): port flops %d beyond 44.45 ps, worst %.1f ps" \
       $label $radius $round [expr {[llength $moved] / 5}] $kept $over $worst]
+    if {$guard && $kept > 0 && $over > $over_before} {
+      foreach {iterm flops old_net old_error result} $moved is_worse $worse {
+        if {!$is_worse} { take_back $iterm $old_net $result }
+      }
+      refresh_parasitics
+      lassign [port_spread $port_flop_list $flop_arrival] over worst
+      puts [format "%s within %.0f um, round %d taken back: port flops %d beyond 44.45 ps, worst %.1f ps" \
+        $label $radius $round $over $worst]
+      break
+    }
+    set over_before $over
     if {$kept == 0} break
+  }
+}
+
+# A clock pin back on its old net, and the buffer of a buffered move removed
+proc take_back {iterm old_net result} {
+  $iterm disconnect
+  $iterm connect $old_net
+  if {$result ne "1"} {
+    set buffer_net [[$result findITerm Y] getNet]
+    odb::dbInst_destroy $result
+    odb::dbNet_destroy $buffer_net
   }
 }
 

@@ -35,7 +35,7 @@ puts [format "global routes: port flops %d beyond 44.45 ps of the mean %.1f ps, 
 balance $inner_items "inner gates on the global routes" 40.0
 set flop_arrival [flop_mean]
 puts [format "mean clk arrival at the flops after the inner gates: %.1f ps" $flop_arrival]
-balance $items "port groups on the global routes" 40.0
+balance $items "port groups on the global routes" 40.0 1
 detailed_placement
 global_route -end_incremental
 check_placement
