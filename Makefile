@@ -93,7 +93,7 @@ $(BUILD)/route.odb: $(BUILD)/route.inputs
 
 # ECO round on the routed database
 eco: $(BUILD)/eco.odb
-$(BUILD)/eco.inputs: $(BUILD)/route.odb $(SETTINGS) $(SDC) flow/eco.tcl flow/route_eco.tcl flow/extract.tcl FORCE
+$(BUILD)/eco.inputs: $(BUILD)/route.odb $(SETTINGS) $(SDC) flow/eco.tcl flow/route_eco.tcl flow/check_wiring.tcl flow/extract.tcl FORCE
 	$(stamp)
 # The detailed router ends its process on some errors (DRT-1231), so it runs
 # in a session of its own. If routing the touched nets fails, the design is
@@ -106,6 +106,8 @@ $(BUILD)/eco.odb: $(BUILD)/eco.inputs
 	  mv $(BUILD)/route_eco.log $(BUILD)/route_eco_touched.log; \
 	  ECO_ROUTE=full $(OPENROAD) -log $(BUILD)/route_eco.log flow/route_eco.tcl > /dev/null; \
 	fi
+	DB=$(BUILD)/eco.odb $(OPENROAD) -log $(BUILD)/check_wiring.log flow/check_wiring.tcl > /dev/null || \
+	  { grep "^FAIL" $(BUILD)/check_wiring.log; exit 1; }
 	STAGE=eco $(OPENROAD) -log $(BUILD)/extract_eco.log flow/extract.tcl > /dev/null
 
 # Final database, netlist, parasitics, GDS and picture

@@ -269,6 +269,62 @@ if {$setup_slack < 0 || $hold_slack < 0 || $slew_violations > 0} {
   # repaired database on a D pin).
   pin_access
   global_route -end_incremental -congestion_report_file $build_dir/reports/eco.congestion.rpt
+
+  # Nets that the session left without guides
+  # The session routes the nets that changed while it was open. The delay
+  # buffers go in before it opens, and where neither repair nor the
+  # legalizer moved a buffer its new net stayed out of the session: on
+  # flow-13 two such nets, each from a buffer beside its gate's clock pin,
+  # got no guides, the detailed router left them unrouted, and sign-off
+  # found them open. Such a net gets the guides that the global router
+  # gives a local net: M1 to M3 over the gcells around its pins. A net
+  # whose pins lie more than 10 um apart is not local, and the stage fails.
+  set gcell_grid [$block getGCellGrid]
+  set grid_x [$gcell_grid getGridX]
+  set grid_y [$gcell_grid getGridY]
+  proc grid_below {grid value} {
+    set below [lindex $grid 0]
+    foreach line $grid {
+      if {$line > $value} break
+      set below $line
+    }
+    return $below
+  }
+  proc grid_above {grid value} {
+    foreach line $grid {
+      if {$line >= $value} { return $line }
+    }
+    return [lindex $grid end]
+  }
+  set tech [[ord::get_db] getTech]
+  set guided 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] ne "NULL" || [llength [$net getGuides]]} continue
+    set boxes {}
+    foreach iterm [$net getITerms] { lappend boxes [$iterm getBBox] }
+    foreach bterm [$net getBTerms] { lappend boxes [$bterm getBBox] }
+    if {[llength $boxes] < 2} continue
+    set x0 1e12; set y0 1e12; set x1 -1e12; set y1 -1e12
+    foreach box $boxes {
+      set x0 [expr {min($x0, [$box xMin])}]
+      set y0 [expr {min($y0, [$box yMin])}]
+      set x1 [expr {max($x1, [$box xMax])}]
+      set y1 [expr {max($y1, [$box yMax])}]
+    }
+    if {$x1 - $x0 > [ord::microns_to_dbu 10] || $y1 - $y0 > [ord::microns_to_dbu 10]} {
+      puts "ECO: FAIL net [$net getName] has no guides and spans more than 10 um"
+      exit 1
+    }
+    set box [odb::new_Rect [grid_below $grid_x $x0] [grid_below $grid_y $y0] \
+      [grid_above $grid_x $x1] [grid_above $grid_y $y1]]
+    foreach {layer via_layer} {M1 M2 M2 M1 M2 M3 M3 M2} {
+      set guide [odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $via_layer] $box 0]
+      if {$layer ne "M3"} { $guide setIsConnectedToTerm 1 }
+    }
+    puts "ECO: local guides for [$net getName]"
+    incr guided
+  }
+  puts "ECO: $guided nets without guides given local guides"
   check_placement
 } else {
   puts "ECO: nothing to repair"
