@@ -178,7 +178,9 @@ on those layers.
      - east-west
      - 0.576 um wide, one of each net every 10.8 um, VDD centred 2.75 um
        and VSS 8.15 um above the core's south edge at y = 2.16 um (VDD at
-       y = 4.622 to 5.198 um, then every 10.8 um)
+       y = 4.622 to 5.198 um, then every 10.8 um); one more VDD strap,
+       0.288 um wide, centred at y = 173.76 um, 1 um above the top VSS
+       strap
      - x = 1.08 to 263.52 um
 
 The M8 straps lie in the gaps between the block's M6 pairs, and the LEF
@@ -188,8 +190,10 @@ either stop at the outline or lie on the block's M8 straps. The block's
 static IR drop is computed with ideal supplies at its M9 pins. The drop of
 the SoC grid up to those pins adds to it, so the SoC grid may take only
 what the block's figure leaves of the specification's 3% per rail. On
-flow-12 that figure is 3.04% on VDD, over the limit on its own, and 1.73%
-on VSS: the grid is open on this point (signoff/pending, row ir).
+flow-13 that figure is 1.90% on VDD (13.3 mV at (19.3, 160.1) um) and
+1.69% on VSS (11.9 mV), so the SoC grid may drop up to about 1.1% of the
+supply before the block's pins (flow-12, without the top VDD strap: VDD
+3.04%).
 
 Clocks
 ------
@@ -201,8 +205,8 @@ SoC need hold no relation between them. In scan shift both run at 10 ns.
 Each instance builds its own clock trees, and the delay from a clock pin
 to the block's registers is large. The timing models carry it as
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on each clock
-pin. In the views of flow-12 (rising edge, ps; flow-10's views gave
-610.0 ps for the SS maximum of ``clk``):
+pin. In the views of flow-13 (rising edge, ps; flow-12's views gave
+426.4 and 653.8 ps for the SS minimum and maximum of ``clk``):
 
 .. list-table::
    :header-rows: 1
@@ -213,14 +217,14 @@ pin. In the views of flow-12 (rising edge, ps; flow-10's views gave
      - FF min
      - FF max
    * - ``clk``
-     - 426.4
-     - 653.8
-     - 236.5
-     - 374.0
+     - 413.1
+     - 653.4
+     - 228.6
+     - 379.9
    * - ``reg_clk``
-     - 122.5
+     - 122.4
      - 144.8
-     - 68.4
+     - 68.3
      - 78.7
 
 The SoC's clock tree must treat each instance's ``clk`` and ``reg_clk``
@@ -324,7 +328,7 @@ the resets directly, bypassing the synchronizers. In capture
 
    * - chains
      - clock
-     - flops each (flow-12)
+     - flops each (flow-12, flow-13)
    * - 0 to 3, 5 to 8, 10 to 13
      - ``clk``
      - 653
@@ -335,7 +339,7 @@ the resets directly, bypassing the synchronizers. In capture
      - ``reg_clk``
      - 79
 
-That is 9,871 scan flops (the stitching log of flow-12). The four flops of the two reset synchronizers
+That is 9,871 scan flops (the stitching logs of flow-12 and flow-13). The four flops of the two reset synchronizers
 are not scanned. The scan flop has only an inverted output, so every link
 inverts, and a chain of odd length returns its data inverted at
 ``scan_out``. The chains are stitched after global placement and regrouped

@@ -157,27 +157,104 @@ extraction, read:
 * hold -10.3 ps at FF (TNS -15.0 ps);
 * 75,704 cells.
 
-Not run
--------
+Sign-off
+--------
 
-``make views`` and ``make signoff`` were not run on this database, so
-flow-13 has no sign-off verdict and its IR drop, port skew, clock slew and
-slew figures are not measured. The design is not signed off; flow-12's
-sign-off remains the latest, and signoff/pending keeps its rows.
+``make views`` ran on the final database, the LEF and the SS and FF
+Liberty went into ``views/`` (commit 8a0762e, which changes nothing else),
+and ``make signoff SIGNOFF_RECORD=--record`` ran in the same clone at that
+commit (``SIGNOFF_CORES=8``). The verdict was SIGNOFF FAIL with 22 checks
+passed; failed: routing, lvs, parasitics, ir and electrical; open: slack
+and clocks.
+
+* ir and electrical failed only on their pending rows, which nothing
+  under them failed any more: static drop VDD 1.90% (13.3 mV at
+  (19.3, 160.1) um) and VSS 1.69% (11.9 mV), against flow-12's 3.04% and
+  1.73%, so the top VDD strap took the north-west hot spot away; no pin
+  over the 320 ps slew limit at any corner (worst 311.7 ps at SS) and
+  capacitance at most 13.6 fF against 23.0. Both rows were removed.
+* routing, lvs and parasitics: two nets open, ``eco_clock_delay23295``
+  and ``eco_stage_delay23303``, each from an ECO delay buffer to its
+  gate's clock pin. Both had neither guides nor wiring in the ECO's
+  database: the delay buffers go in before the incremental global route
+  opens (an ``insert_buffer`` on a clock pin inside the session ended the
+  process on flow-10), the session routes only nets that change while it
+  is open, and these two buffers were neither resized nor moved by the
+  legalizer, so their nets got no guides; the detailed router then left
+  them unrouted without a message (its report: 0 violations). The other
+  seven delay nets were moved by the legalizer and were routed.
+* slack: setup -50.7 ps at SS on 9 of 22,128 endpoints (TNS -111.4 ps),
+  worst ``fill_valid`` to the enable of ``g_pin[0]``; the final report
+  read -50.0 ps, so the stage's own figure now agrees with sign-off within
+  1 ps. Setup +74.6 ps at TT and +131.7 ps at FF. Hold -10.3 ps at FF on 3
+  endpoints (worst ``u_warp.bg_wdata[115]`` to the scan-in of
+  ``fg_wdata[364]``), +13.1 ps at SS and +3.9 ps at TT.
+* clocks: port skew 68.8 ps at SS (137 of 918 port registers beyond
+  44.45 ps of the mean of 542.8 ps: ``u_decomp.u_ingest.pin_valid_reg``
+  68.8 ps early, 76 fill pin registers up to 55.4 ps late, 40 classify
+  ``pin_texel`` registers up to 49.0 ps late), 63.9 ps at TT (43 over) and
+  61.3 ps at FF (3 over); clock-pin slew 77.4 ps at TT against 60 ps on 39
+  pins, all fill pin registers: the 32 of ``g_pin[0]``, whose ICGx5 drove
+  48 flops on one net (the 16 beat-counter flops some 40 um away), 6 of
+  ``g_pin[1]`` at about 63 ps and ``pin_data[63]`` at 60.9 ps.
+* Passed: DRC (no judged marker), placement, grid, power (workload
+  73.78 mW, clock tree 5.78 mW), equivalence, gate-level bench, macros,
+  corners, SDC and the source checks.
+
+With signoff/pending rewritten from these figures (ir and electrical
+removed; routing, lvs and parasitics added), ``signoff run --only
+slack,clocks,routing,lvs,parasitics,ir,electrical`` on the same database
+ended SIGNOFF PARTIAL: ir and electrical passed, and the other five were
+open, each failure under its row.
+
+Why ``g_pin[0]`` is the worst enable: on the final database its clock
+pin is at 463.1 ps (late arrival at SS) and its 32 pin flops at 555 to
+588 ps, while the other fifteen pin gates sit at 498 to 567 ps with their
+flops 57 to 85 ps after them. The gate's 48 loads made it about 60 ps
+slower, so for flops at the mean its clock pin had to come about 90 ps
+earlier, and the enable's check at that pin lost the same.
+
+Own checks: the scan-shift and power simulations did not build on this
+netlist, because the project had a simulation model of ICGx1 only and the
+clock stage now makes ICGx5 cells (Verilator: 20 modules missing). With
+an ICGx5 model added (sim/cells, commit 5c656fd) the own checks ran again
+on the same database (``make -k own-checks`` in the sign-off clone with
+the model file copied in):
+
+.. list-table::
+   :header-rows: 1
+
+   * - own check
+     - flow-13
+   * - floorplan and scan chains (check_floorplan)
+     - pass: utilization 54.7%, chains of 653, 652 and 79 flops
+   * - clock-gated share
+     - pass: 99.7%
+   * - SLVT share
+     - pass: 1.2% of 75,706 cells
+   * - four-state (X) check, latency, shift-reset proof
+     - pass: latency at most 7 cycles at full rate and 8 with stalls
+   * - scan shift through every chain of the final netlist
+     - pass: 9,877 bits checked at ``scan_out``
+   * - power ratios (TT, routed netlist with parasitics)
+     - pass: cells 27.43 mW on full load; idle 7.8% and decomposition
+       32.1% of it (limits 15% and 40%)
 
 What is left
 ------------
 
-* The fill pin gate enables still miss on the final report, by up to
-  50 ps on the gate that clocks 48 flops. With the gate driving its flops
-  directly its clock pin is about 65 ps ahead of them, but the check
-  compares the gate's early clock with the reference register's late one,
-  and the enable path from ``fill_valid`` through ``accept | rst`` to
-  sixteen gates across the fill pins takes about 217 ps. Three attempts
-  (flow-12's ECO delays, flow-13's direct drive and 15 ps late aim) have
-  not closed it; what remains is the plan's choice of enabling the pin
-  groups from the pin valid rather than from a registered valid.
-* The port groups' rounds at the clock stage need the guard that takes a
-  round back when the spread grows (written, not run).
-* Sign-off of this database: views, ``make signoff``, and the pending rows
-  rewritten from its figures.
+* The two open nets: from commit 5c656fd the ECO stage gives a net that
+  the session left without guides the guides of a local net, and fails
+  when any net with two or more pins has no wiring after its detailed
+  route (flow/check_wiring.tcl, which finds exactly these two nets on
+  this run's eco.odb).
+* ``g_pin[0]``'s enable and clock slew: from commit 265ee37 the flops of
+  a port gate that capture no input port (the beat counter) get a copy of
+  the gate, so the gate of the pin flops drives 32 loads like the others.
+* The enable paths of the other pin gates (about -13 ps on ``g_pin[11]``
+  and ``g_pin[12]``) and the port skew at SS, whose worst registers are
+  the ingest ``pin_valid`` flop (early) and the fill and classify pin
+  groups (late).
+* Hold at FF on three scan-in links after the ECO's incremental route.
+* The port groups' rounds at the clock stage run with the guard that
+  takes a round back when the spread grows from commit 265ee37.

@@ -131,11 +131,11 @@ their typical-only views and are estimates.
      - 10,773
      - :doc:`flow_12`
    * - flow-13
-     - GDS (make final at 858c808; the stages' own figures, no sign-off; port gates drive their flops, constraints after parasitics, top VDD strap)
-     - -50.0
-     - -105.2
+     - sign-off (make final at 858c808, make signoff at 8a0762e: SIGNOFF FAIL, 22 passed; two ECO nets unrouted; port gates drive their flops, constraints after parasitics, top VDD strap)
+     - -50.7
+     - -111.4
      - -10.3 (FF)
      - 0
-     - not run
-     - 10,776 (after global routing)
+     - 0 judged; 2 open nets
+     - 10,718
      - :doc:`flow_13`

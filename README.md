@@ -11,7 +11,7 @@ hold the tile buffers and the window banks.
 
 ![Routed design](doc/images/routed.png)
 
-The picture is the routed design of run flow-12 on the 264.6 x 176.4 um
+The picture is the routed design of run flow-13 on the 264.6 x 176.4 um
 outline (made by `flow/route_image.py` from its final DEF): standard cells
 without filler in blue, the ten SRAMs in grey, pins in red, and the signal
 wiring of M5 (red), M6 (green) and M7 (violet). The eight window banks
@@ -21,29 +21,34 @@ layer pins.
 
 ## Status
 
-**The design is not signed off.** The latest sign-off run is flow-12
-([runs/flow_12.rst](runs/flow_12.rst)): `make final` and then
-`make signoff SIGNOFF_RECORD=--record` in a fresh clone, whose figures come
-from commit 2657e08 (flow inputs identical to b9d7052). Its verdict is
-SIGNOFF FAIL with 24 checks passed; failed: ir and drc; open: slack,
-clocks and electrical. The drc failure is only the pending row for the
-old M6.W.2 markers, which no longer fail and whose row is now removed;
-the ir miss (VDD 3.04% against 3%) now has a pending row. A run of
-`--only slack,clocks,electrical,ir,drc` with the new rows passed drc and
-left the other four open, so the design now stands at SIGNOFF OPEN on
-flow-12's database (no full run with the new rows has been made). Every
-own check passed on flow-12's final database. Local CI (`.ci/run` with an
-empty HOME) passed on commit a47d5f2; the commits after it change
-documents and signoff/pending only.
+**The design is not signed off.** The latest sign-off run is flow-13
+([runs/flow_13.rst](runs/flow_13.rst)): `make final` at commit 858c808,
+then `make views`, the views committed (commit 8a0762e, which changes
+nothing else), and `make signoff SIGNOFF_RECORD=--record` in the same
+fresh clone at commit 8a0762e. Its verdict is SIGNOFF FAIL with 22 checks
+passed; failed: routing, lvs, parasitics, ir and electrical; open: slack
+and clocks.
 
-flow-13 ([runs/flow_13.rst](runs/flow_13.rst), `make final` at commit
-858c808) rebuilt the design with the fill pin gates driving their flops
-directly, the constraints read after each stage's parasitics, an added VDD
-strap at the top edge and a stricter ECO guard on gate delays. Its final
-report reads setup -50.0 ps at SS on 9 endpoints (flow-12's final report:
--132.3 ps on 243) and hold -10.3 ps at FF; its views and `make signoff`
-were not run, so it has no sign-off verdict, and the rows below remain
-flow-12's. Local CI passed on commit 858c808.
+* ir and electrical failed only on their stale pending rows: the top VDD
+  strap brought the VDD drop from 3.04% to 1.90% (VSS 1.69%), and no pin is
+  over the slew limit at any corner. Both rows are removed.
+* routing, lvs and parasitics found two ECO delay-buffer nets without
+  wiring. Their cause (nets made before the ECO's incremental global route
+  opened got no guides, and the detailed router skipped them silently) is
+  fixed in the flow from commit 5c656fd, which also makes the ECO stage
+  fail on any net without wiring; rows for the three checks stand until a
+  sign-off run has the fix.
+* A run of `--only slack,clocks,routing,lvs,parasitics,ir,electrical`
+  with the new rows on the same database left slack, clocks, routing, lvs
+  and parasitics open (each failure under its row) and passed electrical
+  and ir, so the design stands at SIGNOFF OPEN on flow-13's database in
+  that partial run; no full run with the new rows has been made.
+
+The scan-shift and power simulations of the own checks did not build on
+flow-13's netlist, which has ICGx5 clock gates, for want of a simulation
+model; with the model added (commit 5c656fd) they ran again on the same
+database (runs/flow_13.rst). Local CI (`.ci/run` with an empty HOME)
+passed on commit 858c808.
 
 ### Release 1.0
 
@@ -66,29 +71,34 @@ insertion delays, scan chain lengths and drop. Sign-off's workload power on flow
 
 ### Open, each in [signoff/pending](signoff/pending)
 
-* slack: setup -38.4 ps at SS on 15 endpoints, all of them enables of the
-  fill pin clock gates from the `fill_valid` port; hold -0.8 ps at SS and
-  -0.2 ps at FF on one input pin register. No register-to-register path
-  fails at any corner.
-* clocks: port skew 65.8 ps at SS (289 of 916 port registers over
-  44.45 ps, 224 of them fill pin registers behind the six gates that the
-  ECO delayed and fill pin group 3), 54.3 ps at TT and 53.1 ps at FF (3
-  over); clock-pin slew 72.2 ps at TT on 2 pins.
-* electrical: 16 pins over the 320 ps slew limit at SS.
-* ir: VDD drop 3.04% against 3% since the M8 straps were narrowed for
-  M6.W.2.
+* slack: setup -50.7 ps at SS on 9 endpoints, worst the enable of fill
+  pin gate 0 from the `fill_valid` port (that gate also clocked the beat
+  counter, and with 48 loads its clock pin sat about 90 ps earlier than the
+  other pin gates'); the others are pin gates 11 and 12 (about -13 ps), a
+  `pix_data` output register and the output queue count. Hold -10.3 ps at
+  FF on three scan-in links. Setup passes at TT and FF.
+* clocks: port skew 68.8 ps at SS (137 of 918 port registers over
+  44.45 ps: the ingest `pin_valid` flop early, fill and classify pin
+  groups late), 63.9 ps at TT and 61.3 ps at FF; clock-pin slew 77.4 ps at
+  TT on 39 fill pin registers (the 32 of gate 0 and 7 of gate 1).
+* routing, lvs, parasitics: the two unrouted ECO delay nets.
 
-Causes and next steps are in runs/flow_12.rst: the fill pin gates sit about
-200 ps ahead of their port flops, so their enable paths keep about 140 ps
-of the period; the flow's stages pick the port budgets' reference register
-before any parasitics are known, so their estimates of port paths (and the
-ECO's limit on gate delays) are off by up to about 100 ps; and the grid's
-M8 straps need width back where no M6 pad is at stake.
+The flow from commit 265ee37 gives a port gate's flops that capture no
+input port (the beat counter) a copy of the gate, and takes back a
+port-group balancing round at the clock stage that adds port flops beyond
+the skew limit; commit 5c656fd fixes the unrouted nets. Neither has been
+through sign-off yet. The enable paths of the fill pin gates keep little
+margin even so: the check compares the gate's early clock with the
+reference register's late one, and the enable takes about 217 ps from
+`fill_valid` through `accept | rst` to sixteen gates across the fill pins.
 
 ### Closed since flow-10
 
 * drc: the M8 straps are 0.576 um wide, so no M6 pad of a via stack is
-  taller than 0.51 um; sign-off's DRC judges no marker on flow-12.
+  taller than 0.51 um; sign-off's DRC judges no marker on flow-12 or
+  flow-13.
+* ir: VDD 1.90% and VSS 1.69% on flow-13 with a 0.288 um VDD strap on M8 at
+  the core's top edge (flow-12: VDD 3.04%).
 * setup on internal paths: the lane isolation ANDs are gone
   ([runs/isolation.rst](runs/isolation.rst)), every gated group is
   balanced at the clock stage and again on the first global routes, and the
@@ -97,8 +107,10 @@ M8 straps need width back where no M6 pad is at stake.
 * hold: the scan chains are regrouped by clock net before the clock stage's
   hold repair, which then inserted 7,203 hold buffers instead of 12,910
   ([runs/scan_order.rst](runs/scan_order.rst)); hold at FF went from
-  -28.5 ps on 66 endpoints (flow-10) to -0.2 ps on one.
-* electrical: slew misses at SS from 82 pins to 16.
+  -28.5 ps on 66 endpoints (flow-10) to -0.2 ps on one (flow-12); flow-13
+  reads -10.3 ps on three scan-in links.
+* electrical: slew misses at SS from 82 pins (flow-10) to 16 (flow-12) to
+  none at any corner (flow-13), with the ECO's slew repair at a 15% margin.
 
 The RTL was frozen at commit 1eb94c4. Two changes since have a written
 reason: commit 78c0346 (the reset synchronizer's first stage feeds one
@@ -113,19 +125,19 @@ block's flat timing; there is no separate flat-timing script.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C | 889 ps | setup WNS -38.4 ps (15 of 22,128 endpoints, fill pin gate enables); +83.5 ps at TT, +144.8 ps at FF | flow-12 |
-| hold | 0 ps | -0.8 ps at SS, -0.2 ps at FF (one endpoint, `fill_data[384]`), +0.3 ps at TT; shift mode the same | flow-12 |
-| port skew | 44.45 ps | 65.8 ps at SS (289 of 916 port registers over), 54.3 ps at TT, 53.1 ps at FF | flow-12 |
-| clock-pin slew, TT | 60 ps | 72.2 ps, 2 of 9,875 pins over | flow-12 |
-| register clock | 10 ns, asynchronous | crossings pass (6 of 6) | flow-12 |
-| modes | `func`, `shift` | both judged; sdc, constrained and exceptions pass | flow-12 |
+| core clock, SS 0.63 V 100 C | 889 ps | setup WNS -50.7 ps (9 of 22,128 endpoints: fill pin gate enables, a `pix_data` register, the queue count); +74.6 ps at TT, +131.7 ps at FF | flow-13 |
+| hold | 0 ps | -10.3 ps at FF (3 scan-in links), +13.1 ps at SS, +3.9 ps at TT; shift mode the same | flow-13 |
+| port skew | 44.45 ps | 68.8 ps at SS (137 of 918 port registers over), 63.9 ps at TT, 61.3 ps at FF | flow-13 |
+| clock-pin slew, TT | 60 ps | 77.4 ps, 39 of 9,875 pins over (fill pin registers) | flow-13 |
+| register clock | 10 ns, asynchronous | crossings pass (6 of 6) | flow-13 |
+| modes | `func`, `shift` | both judged; sdc, constrained and exceptions pass | flow-13 |
 | full scan | 16 chains | 16 chains, regrouped by clock net; shift through every chain of the final netlist passes (9,877 bits); the reset synchronizers' four flops left out | flow-12 |
-| outline | 1.5:1 at 56% | 264.6 x 176.4 um, 54.9% in sign-off's count | flow-12 |
+| outline | 1.5:1 at 56% | 264.6 x 176.4 um, 54.7% in sign-off's count | flow-13 |
 | pin edges | north, south, east by interface | pass | `make check-floorplan` on flow-12 |
-| routing layers | M1 to M7, supply M8 and M9 | routing check passes: 0 opens or shorts; 703,519 um of wire, 813,380 vias | flow-12 |
-| DRC, LVS | no class beyond a stock block's | LVS passes; DRC: no judged marker (98 of 486 windows drawn) | flow-12 |
-| static IR drop | 3% per rail | VDD 3.04% (over), VSS 1.73% | flow-12 |
-| SLVT share | 25% of cells at most | 2.0% | flow-12 |
+| routing layers | M1 to M7, supply M8 and M9 | routing check: 2 of 77,891 signal nets open (ECO delay nets, fixed in the flow since); 698,959 um of wire, 808,611 vias | flow-13 |
+| DRC, LVS | no class beyond a stock block's | DRC: no judged marker (98 of 486 windows drawn); LVS: the same 2 open nets | flow-13 |
+| static IR drop | 3% per rail | VDD 1.90%, VSS 1.69% | flow-13 |
+| SLVT share | 25% of cells at most | 1.2% | flow-13 |
 | idle and decomposition power | 15% and 40% of full load | 7.5% and 31.1% (standard cells, full load 28.05 mW at TT, routed netlist with parasitics); sign-off's workload power with the SRAMs 74.25 mW | flow-12 |
 | flops behind clock gates | 90% at least | 99.7% | flow-12 |
 | window read to pixel | 9 cycles at most | 7 cycles at full rate, 8 at most with stalls | flow-12 |
