@@ -117,27 +117,62 @@ foreach gate [port_gates] {
   # its enable closed at -50.0 ps in the final report against -13.2 ps for
   # the next gate. The copy takes the counter's load and its distance off
   # the gate whose enable has the port's budget.
+  # Each side is then cut into runs of at most 16 flops along its longer
+  # extent, each run with a copy of the gate: on flow-13 an ICGx5 that
+  # drove 32 pin flops gave them up to 63 ps of clock slew at TT against
+  # sign-off's 60 ps, and each ps that the gate is slower puts its clock pin,
+  # where the enable from the port is checked, a ps earlier.
   set captured {}
   set inner {}
   foreach flop $flops {
     if {[dict exists $captures $flop]} { lappend captured $flop } else { lappend inner $flop }
   }
-  set groups [list $gate $gclk $captured]
-  if {[llength $captured] && [llength $inner]} {
-    set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_inner"]
+  set runs {}
+  foreach side [list $captured $inner] {
+    set count [llength $side]
+    if {!$count} continue
+    set xs {}
+    set ys {}
+    foreach flop $side {
+      set box [$flop getBBox]
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    set sx [lsort -integer $xs]
+    set sy [lsort -integer $ys]
+    set axis [expr {[lindex $sx end] - [lindex $sx 0] >= [lindex $sy end] - [lindex $sy 0] ? 0 : 1}]
+    set keyed {}
+    foreach flop $side x $xs y $ys {
+      lappend keyed [list [expr {$axis ? $y : $x}] $flop]
+    }
+    set keyed [lsort -integer -index 0 $keyed]
+    set pieces [expr {($count + 15) / 16}]
+    for {set piece 0} {$piece < $pieces} {incr piece} {
+      set first [expr {$piece * $count / $pieces}]
+      set last [expr {($piece + 1) * $count / $pieces - 1}]
+      set run {}
+      foreach entry [lrange $keyed $first $last] { lappend run [lindex $entry 1] }
+      lappend runs $run
+    }
+  }
+  set groups [list $gate $gclk [lindex $runs 0]]
+  set copies 0
+  foreach run [lrange $runs 1 end] {
+    incr copies
+    set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_copy$copies"]
     foreach pin {CLK ENA SE} {
       [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
     }
-    set copy_net [odb::dbNet_create $block "[$gclk getName]_inner"]
+    set copy_net [odb::dbNet_create $block "[$gclk getName]_copy$copies"]
     $copy_net setSigType CLOCK
     [$copy findITerm GCLK] connect $copy_net
     $copy setPlacementStatus PLACED
-    lappend groups $copy $copy_net $inner
-    puts [format "port gate %s: %d flops that capture no input port moved to a copy of the gate" \
-      [$gate getName] [llength $inner]]
+    lappend groups $copy $copy_net $run
+  }
+  if {$copies} {
+    puts [format "port gate %s: %d flops (%d capture an input port) on %d gates" \
+      [$gate getName] [llength $flops] [llength $captured] [expr {$copies + 1}]]
     incr split_gates
-  } else {
-    set groups [list $gate $gclk $flops]
   }
   # Each gate moves to its flops' median place; the legalizer finds the site.
   foreach {cell net cell_flops} $groups {
@@ -157,7 +192,7 @@ foreach gate [port_gates] {
   puts [format "port gate %s: %d flops driven directly, %d tree cells taken out" [$gate getName] [llength $flops] [llength $cells]]
   incr direct_gates
 }
-puts "port gates driving their flops directly: $direct_gates, of which split: $split_gates"
+puts "port gates driving their flops directly: $direct_gates, of which cut into copies: $split_gates"
 
 # Stray sinks back to a near leaf of their own tree
 # The builder's sink clustering can put a lone register far from the rest of
