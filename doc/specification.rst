@@ -466,7 +466,18 @@ has a gate for each 32 bits), and after the tree is built each such gate
 with at most 48 flops becomes an ICGx5 beside them that drives them on one
 net, with the builder's branch below it taken out (20 gates: the sixteen
 fill pin gates and four control gates of the camera, background and mesh
-inputs). The ICGx5 keeps the ICGx1's 2.1 fF clock pin and drives 23 fF in
+inputs). Each such gate's flops are then split into those that capture an
+input port and the rest, and each side is cut into runs of at most 16
+flops along its longer extent; each run after the first gets a copy of
+the gate (same clock, enable and test enable) on a net of its own, at its
+flops' median. On flow-13 fill pin gate 0 also clocked the 16 flops of
+the beat counter, about 40 um from its pin flops: with 48 flops on one net
+the gate was about 60 ps slower than the other pin gates, so its clock pin
+came about 90 ps earlier and its enable missed by 50.7 ps at sign-off,
+and an ICGx5 on 32 pin flops gave them up to 63 ps of clock slew at TT
+(limit 60 ps). With runs of 16 the global routing stage of flow-15 ended
+at -15.2 ps on these enables, against -35.3 ps with only the beat counter
+cut off (flow-14). The ICGx5 keeps the ICGx1's 2.1 fF clock pin and drives 23 fF in
 63 ps at SS; the ICGx8DC, faster still, has a 5.6 fF clock pin, which
 slowed the taps that the gates were hung on, and a setup time of about
 120 ps against the ICGx5's 70 to 80 ps. The balancing then hangs each such
@@ -474,7 +485,12 @@ gate's clock pin where its flops land 15 ps after the mean (not on it), so
 that the enable gets those 15 ps; the port skew limit keeps 29 ps. The ECO
 round delays the clock of a gate whose enable still misses setup, while
 its flops stay 10 ps inside the skew limit with 30 ps counted for the
-buffer.
+buffer. Those delay buffers go in before the ECO's incremental global route
+opens, so a buffer that nothing moves later leaves its net outside the
+session; such a net gets the guides of a local net (M1 to M3 over the
+gcells of its pins), and the ECO stage fails if any net with two or more
+pins has no wiring after its detailed route (on flow-13 two such nets
+were left unrouted, and sign-off found them open).
 
 Far sinks of a tree net, more than 40 um from its driver, get a BUFx4 per
 cluster of sinks within 30 um of each other. One buffer at the centroid of
@@ -543,7 +559,11 @@ routes do not keep (on flow-11 31 of the 146 gated groups lay more than
 30 ps off the mean on the global routes, and the bg lane's stage-1 group
 was 38.7 ps late against its stage-2 group's 25.1 ps early). The moves are
 the clock stage's, with taps within 40 um, and the moved nets are routed
-again in an incremental session after each round. That stage writes its
+again in an incremental session after each round. At the clock stage and
+here, a round of the port groups after which more port flops lie beyond
+the 44.45 ps limit than before it is taken back whole and ends the rounds:
+each kept move loads its tap, and on flow-13's clock stage the rounds within
+80 um took the port flops beyond the limit from 89 to 207. That stage writes its
 own database, since a repair in the same session after such moves stopped
 with EST-0104.
 
