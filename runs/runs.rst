@@ -139,3 +139,12 @@ their typical-only views and are estimates.
      - 0 judged; 2 open nets
      - 10,718
      - :doc:`flow_13`
+   * - flow-14
+     - global routing (make final at 265ee37, stopped in detailed routing for flow-15; a gate copy for the beat counter, port-group guard)
+     - -35.3
+     - -231.4
+     - -24.9 (FF)
+     - 0
+     - not run
+     - 11,028
+     - :doc:`flow_14`
