@@ -407,7 +407,8 @@ M9, whose straps are the block's supply pins. Signals use M1 to M7.
   pitch lies 7.2 um below the core's edge. One more VDD strap, 0.288 um wide,
   runs 1 um above the top VSS strap (centre y = 173.76 um); at 0.576 um the
   grid builder left it out for its spacing to the VSS strap. With it,
-  sign-off read 1.90% on VDD and 1.69% on VSS (flow-13).
+  sign-off read 1.90% on VDD and 1.69% on VSS (flow-13), and 1.92% and
+  1.66% on flow-15.
 * M9: 1.6 um straps, one of each net every 20 um; M8 and M9 carry the pins.
 * Macros have a grid of their own (M5 only, joined to their M4 bars and to
   M8). Its M6 straps of flow-9 met the core's off pitch at each halo edge,

@@ -148,3 +148,12 @@ their typical-only views and are estimates.
      - not run
      - 11,028
      - :doc:`flow_14`
+   * - flow-15
+     - sign-off (make final at 8434140, make signoff at ece6008: SIGNOFF FAIL, 24 passed, failed only on three stale pending rows, open slack and clocks; port gates cut into runs of 16, port-group guard, ECO wiring check)
+     - -14.9
+     - -95.1
+     - -8.4 (FF)
+     - 0
+     - 0 judged markers
+     - 10,767
+     - :doc:`flow_15`

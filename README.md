@@ -11,7 +11,7 @@ hold the tile buffers and the window banks.
 
 ![Routed design](doc/images/routed.png)
 
-The picture is the routed design of run flow-13 on the 264.6 x 176.4 um
+The picture is the routed design of run flow-15 on the 264.6 x 176.4 um
 outline (made by `flow/route_image.py` from its final DEF): standard cells
 without filler in blue, the ten SRAMs in grey, pins in red, and the signal
 wiring of M5 (red), M6 (green) and M7 (violet). The eight window banks
@@ -21,34 +21,29 @@ layer pins.
 
 ## Status
 
-**The design is not signed off.** The latest sign-off run is flow-13
-([runs/flow_13.rst](runs/flow_13.rst)): `make final` at commit 858c808,
-then `make views`, the views committed (commit 8a0762e, which changes
-nothing else), and `make signoff SIGNOFF_RECORD=--record` in the same
-fresh clone at commit 8a0762e. Its verdict is SIGNOFF FAIL with 22 checks
-passed; failed: routing, lvs, parasitics, ir and electrical; open: slack
-and clocks.
+**The design is not signed off.** The latest sign-off run is flow-15
+([runs/flow_15.rst](runs/flow_15.rst)): `make final` at commit 8434140
+(from flow-13's placement), then `make views`, the views committed (commit
+ece6008, which changes nothing else of the flow's inputs), and
+`make signoff SIGNOFF_RECORD=--record` in the same fresh clone at commit
+ece6008. Its verdict is SIGNOFF FAIL with 24 checks passed; failed:
+routing, lvs and parasitics, each only on its stale pending row (flow-13's
+two unrouted ECO nets, which no longer occur); open: slack and clocks.
+With those three rows removed, a run of
+`--only slack,clocks,routing,lvs,parasitics` on the same database passed
+routing, lvs and parasitics and left slack and clocks open under their
+rows, so the design stands at SIGNOFF OPEN on flow-15's database in that
+partial run; no full run with the new rows has been made. Every own check
+passed on flow-15's final database. Local CI (`.ci/run` with an empty
+HOME) passed on commit e4099c1; the commits after it change the flow's
+clock stage (8434140, which CI runs only up to global placement), the
+views and documents.
 
-* ir and electrical failed only on their stale pending rows: the top VDD
-  strap brought the VDD drop from 3.04% to 1.90% (VSS 1.69%), and no pin is
-  over the slew limit at any corner. Both rows are removed.
-* routing, lvs and parasitics found two ECO delay-buffer nets without
-  wiring. Their cause (nets made before the ECO's incremental global route
-  opened got no guides, and the detailed router skipped them silently) is
-  fixed in the flow from commit 5c656fd, which also makes the ECO stage
-  fail on any net without wiring; rows for the three checks stand until a
-  sign-off run has the fix.
-* A run of `--only slack,clocks,routing,lvs,parasitics,ir,electrical`
-  with the new rows on the same database left slack, clocks, routing, lvs
-  and parasitics open (each failure under its row) and passed electrical
-  and ir, so the design stands at SIGNOFF OPEN on flow-13's database in
-  that partial run; no full run with the new rows has been made.
-
-The scan-shift and power simulations of the own checks did not build on
-flow-13's netlist, which has ICGx5 clock gates, for want of a simulation
-model; with the model added (commit 5c656fd) they ran again on the same
-database (runs/flow_13.rst). Local CI (`.ci/run` with an empty HOME)
-passed on commit 858c808.
+flow-13 ([runs/flow_13.rst](runs/flow_13.rst)) and flow-14
+([runs/flow_14.rst](runs/flow_14.rst), stopped in detailed routing) are the
+runs before it: flow-13's sign-off found the fill pin gate enables at
+-50.7 ps, 39 clock pins over the slew limit and two ECO nets unrouted, and
+brought the VDD drop to 1.90% and the slew misses to none.
 
 ### Release 1.0
 
@@ -71,34 +66,37 @@ insertion delays, scan chain lengths and drop. Sign-off's workload power on flow
 
 ### Open, each in [signoff/pending](signoff/pending)
 
-* slack: setup -50.7 ps at SS on 9 endpoints, worst the enable of fill
-  pin gate 0 from the `fill_valid` port (that gate also clocked the beat
-  counter, and with 48 loads its clock pin sat about 90 ps earlier than the
-  other pin gates'); the others are pin gates 11 and 12 (about -13 ps), a
-  `pix_data` output register and the output queue count. Hold -10.3 ps at
-  FF on three scan-in links. Setup passes at TT and FF.
-* clocks: port skew 68.8 ps at SS (137 of 918 port registers over
-  44.45 ps: the ingest `pin_valid` flop early, fill and classify pin
-  groups late), 63.9 ps at TT and 61.3 ps at FF; clock-pin slew 77.4 ps at
-  TT on 39 fill pin registers (the 32 of gate 0 and 7 of gate 1).
-* routing, lvs, parasitics: the two unrouted ECO delay nets.
+* slack: setup -14.9 ps at SS on 25 endpoints, all in the background
+  lane from `fx_1` to the stage-2 registers (the stage-1 group is clocked
+  late and the stage-2 group early after routing); hold -8.4 ps at FF on 4
+  data pins of `u_fg_bank_1`, whose clock branch comes after the flops'
+  mean. Setup passes at TT and FF; no fill pin gate enable misses.
+* clocks: port skew 73.9 ps at SS (54 of 918 port registers over
+  44.45 ps, 48 of them fill pin registers up to 74 ps late), 68.5 ps at TT
+  and 63.1 ps at FF (35 over each). Clock-pin slew passes.
 
-The flow from commit 265ee37 gives a port gate's flops that capture no
-input port (the beat counter) a copy of the gate, and takes back a
-port-group balancing round at the clock stage that adds port flops beyond
-the skew limit; commit 5c656fd fixes the unrouted nets. Neither has been
-through sign-off yet. The enable paths of the fill pin gates keep little
-margin even so: the check compares the gate's early clock with the
-reference register's late one, and the enable takes about 217 ps from
-`fill_valid` through `accept | rst` to sixteen gates across the fill pins.
+Causes and next steps are in runs/flow_15.rst: the port groups' balancing
+round on the global routes was taken back whole by its guard and no later
+stage makes a late group earlier; the ECO's setup repair estimates the
+nets that it touches with wire-load figures, which their routing took
+back (+15.0 ps estimated, -14.9 ps after routing).
 
 ### Closed since flow-10
 
 * drc: the M8 straps are 0.576 um wide, so no M6 pad of a via stack is
   taller than 0.51 um; sign-off's DRC judges no marker on flow-12 or
   flow-13.
-* ir: VDD 1.90% and VSS 1.69% on flow-13 with a 0.288 um VDD strap on M8 at
-  the core's top edge (flow-12: VDD 3.04%).
+* ir: VDD 1.90% and VSS 1.69% on flow-13, 1.92% and 1.66% on flow-15,
+  with a 0.288 um VDD strap on M8 at the core's top edge (flow-12: VDD
+  3.04%).
+* The fill pin gate enables from `fill_valid` (flow-12: -38.4 ps, flow-13:
+  -50.7 ps): each gate enabled from a port drives its flops directly, and
+  from flow-15 on in runs of at most 16 flops, each on a copy of the gate;
+  none misses on flow-15.
+* Clock-pin slew: 51.3 ps at TT on flow-15 (flow-13: 77.4 ps on 39 fill pin
+  registers behind ICGx5 cells that drove 32 and 48 flops).
+* Open nets: flow-13's two ECO delay nets without guides; the ECO stage
+  now gives such nets local guides and fails on any net without wiring.
 * setup on internal paths: the lane isolation ANDs are gone
   ([runs/isolation.rst](runs/isolation.rst)), every gated group is
   balanced at the clock stage and again on the first global routes, and the
@@ -108,9 +106,11 @@ reference register's late one, and the enable takes about 217 ps from
   hold repair, which then inserted 7,203 hold buffers instead of 12,910
   ([runs/scan_order.rst](runs/scan_order.rst)); hold at FF went from
   -28.5 ps on 66 endpoints (flow-10) to -0.2 ps on one (flow-12); flow-13
-  reads -10.3 ps on three scan-in links.
+  reads -10.3 ps on three scan-in links and flow-15 -8.4 ps on four SRAM
+  data pins.
 * electrical: slew misses at SS from 82 pins (flow-10) to 16 (flow-12) to
-  none at any corner (flow-13), with the ECO's slew repair at a 15% margin.
+  none at any corner (flow-13, flow-15), with the ECO's slew repair at a
+  15% margin.
 
 The RTL was frozen at commit 1eb94c4. Two changes since have a written
 reason: commit 78c0346 (the reset synchronizer's first stage feeds one
@@ -125,30 +125,30 @@ block's flat timing; there is no separate flat-timing script.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C | 889 ps | setup WNS -50.7 ps (9 of 22,128 endpoints: fill pin gate enables, a `pix_data` register, the queue count); +74.6 ps at TT, +131.7 ps at FF | flow-13 |
-| hold | 0 ps | -10.3 ps at FF (3 scan-in links), +13.1 ps at SS, +3.9 ps at TT; shift mode the same | flow-13 |
-| port skew | 44.45 ps | 68.8 ps at SS (137 of 918 port registers over), 63.9 ps at TT, 61.3 ps at FF | flow-13 |
-| clock-pin slew, TT | 60 ps | 77.4 ps, 39 of 9,875 pins over (fill pin registers) | flow-13 |
-| register clock | 10 ns, asynchronous | crossings pass (6 of 6) | flow-13 |
-| modes | `func`, `shift` | both judged; sdc, constrained and exceptions pass | flow-13 |
-| full scan | 16 chains | 16 chains, regrouped by clock net; shift through every chain of the final netlist passes (9,877 bits); the reset synchronizers' four flops left out | flow-12 |
-| outline | 1.5:1 at 56% | 264.6 x 176.4 um, 54.7% in sign-off's count | flow-13 |
-| pin edges | north, south, east by interface | pass | `make check-floorplan` on flow-12 |
-| routing layers | M1 to M7, supply M8 and M9 | routing check: 2 of 77,891 signal nets open (ECO delay nets, fixed in the flow since); 698,959 um of wire, 808,611 vias | flow-13 |
-| DRC, LVS | no class beyond a stock block's | DRC: no judged marker (98 of 486 windows drawn); LVS: the same 2 open nets | flow-13 |
-| static IR drop | 3% per rail | VDD 1.90%, VSS 1.69% | flow-13 |
-| SLVT share | 25% of cells at most | 1.2% | flow-13 |
-| idle and decomposition power | 15% and 40% of full load | 7.5% and 31.1% (standard cells, full load 28.05 mW at TT, routed netlist with parasitics); sign-off's workload power with the SRAMs 74.25 mW | flow-12 |
-| flops behind clock gates | 90% at least | 99.7% | flow-12 |
-| window read to pixel | 9 cycles at most | 7 cycles at full rate, 8 at most with stalls | flow-12 |
+| core clock, SS 0.63 V 100 C | 889 ps | setup WNS -14.9 ps (25 of 22,148 endpoints, background lane stage 1 to stage 2); +103.1 ps at TT, +143.9 ps at FF | flow-15 |
+| hold | 0 ps | -8.4 ps at FF (4 data pins of `u_fg_bank_1`), +14.1 ps at SS, +11.6 ps at TT; shift mode the same | flow-15 |
+| port skew | 44.45 ps | 73.9 ps at SS (54 of 918 port registers over), 68.5 ps at TT, 63.1 ps at FF | flow-15 |
+| clock-pin slew, TT | 60 ps | 51.3 ps | flow-15 |
+| register clock | 10 ns, asynchronous | crossings pass (6 of 6) | flow-15 |
+| modes | `func`, `shift` | both judged; sdc, constrained and exceptions pass | flow-15 |
+| full scan | 16 chains | 16 chains, regrouped by clock net; shift through every chain of the final netlist passes (9,877 bits); the reset synchronizers' four flops left out | flow-15 |
+| outline | 1.5:1 at 56% | 264.6 x 176.4 um, 54.9% in sign-off's count | flow-15 |
+| pin edges | north, south, east by interface | pass | `make check-floorplan` on flow-15 |
+| routing layers | M1 to M7, supply M8 and M9 | routing check passes: 0 opens or shorts; 701,308 um of wire, 816,803 vias | flow-15 |
+| DRC, LVS | no class beyond a stock block's | LVS passes; DRC: no judged marker (98 of 486 windows drawn) | flow-15 |
+| static IR drop | 3% per rail | VDD 1.92%, VSS 1.66% | flow-15 |
+| SLVT share | 25% of cells at most | 2.6% | flow-15 |
+| idle and decomposition power | 15% and 40% of full load | 7.9% and 31.9% (standard cells, full load 27.61 mW at TT, routed netlist with parasitics, `make check-power`); sign-off's workload power with the SRAMs 73.93 mW | flow-15 |
+| flops behind clock gates | 90% at least | 99.7% | flow-15 |
+| window read to pixel | 9 cycles at most | 7 cycles at full rate, 8 at most with stalls | flow-15 |
 | output tile throughput | 384 cycles | 384 cycles | testbench `workload` |
 | layers tile throughput | 256 cycles | 256 cycles | testbench `workload` |
-| cells | about 50,000 | 62,265 at synthesis, 76,025 placed after the ECO | flow-12 |
+| cells | about 50,000 | 62,265 at synthesis, 76,211 placed after the ECO (sign-off's count) | flow-15 |
 
 Sign-off's source checks pass on this RTL: the testbench's twelve runs
 (16 of 16 items), coverage (100% of lines and branches) and mutants, with
 three survivors that no input within the specification exposes (see
-below). On flow-12's layout the gate-level bench (24 of 24), equivalence,
+below). On flow-15's layout the gate-level bench (24 of 24), equivalence,
 RTL match, structure, LVS and routing pass.
 
 ## Surviving mutants
