@@ -48,21 +48,24 @@ brought the VDD drop to 1.90% and the slew misses to none.
 ### Release 1.0
 
 Release 1.0 is commit 2657e08 (tag `v1.0`): the RTL, constraints, flow and
-views of flow-12, released with the misses below listed, since closure has
-not reached SIGNOFF PASS. `signoff run signoff/tapiolite.toml --release`
+views of flow-12, released with flow-12's misses listed (runs/flow_12.rst),
+since closure had not reached SIGNOFF PASS. `signoff run signoff/tapiolite.toml --release`
 on flow-12's database (run beside the record run, at the same commit) gave
 SIGNOFF FAIL with 25 checks passed; failed: ir, drc (the stale M6.W.2
 pending row alone), slack, clocks and electrical, since the release bars
 allow no pending row. The hand-off views (`make views`:
 GDS, LEF abstract, SS and FF Liberty, netlists, SPEF and one SDC per mode)
-build from flow-12's final database, and the committed LEF and Liberty in
-`views/` are that database's (sign-off's `rebuilt` check passes). The
+built from flow-12's final database at that release. The LEF and Liberty
+now committed in `views/` are flow-15's (sign-off's `rebuilt` check passes
+on flow-15). The
 power table in the specification gives flow-12's figures
 (`make power-table POWER_RUN=flow-12`: 28.05 mW of standard cells at TT
-on full load, idle 7.5% and decomposition 31.1% of it); the integration
-notes ([doc/integration.rst](doc/integration.rst)) give flow-12's clock
-insertion delays, scan chain lengths and drop. Sign-off's workload power on flow-12 is 74.25 mW (flow-10:
-74.5 mW).
+on full load, idle 7.5% and decomposition 31.1% of it; the power table has
+not been remade for flow-15, whose own power check reads 27.61 mW, 7.9% and
+31.9%); the integration notes ([doc/integration.rst](doc/integration.rst))
+give flow-15's clock insertion delays, scan chain lengths and drop.
+Sign-off's workload power is 74.25 mW on flow-12 and 73.93 mW on flow-15
+(flow-10: 74.5 mW).
 
 ### Open, each in [signoff/pending](signoff/pending)
 
