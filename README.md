@@ -35,9 +35,8 @@ routing, lvs and parasitics and left slack and clocks open under their
 rows, so the design stands at SIGNOFF OPEN on flow-15's database in that
 partial run; no full run with the new rows has been made. Every own check
 passed on flow-15's final database. Local CI (`.ci/run` with an empty
-HOME) passed on commit e4099c1; the commits after it change the flow's
-clock stage (8434140, which CI runs only up to global placement), the
-views and documents.
+HOME) passed on commit b4c60a7, which carries flow-15's clock stage,
+views and figures; the commits after it change documents only.
 
 flow-13 ([runs/flow_13.rst](runs/flow_13.rst)) and flow-14
 ([runs/flow_14.rst](runs/flow_14.rst), stopped in detailed routing) are the
