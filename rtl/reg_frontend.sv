@@ -1,9 +1,10 @@
-// Register port front end on reg_clk. A request is captured with its write
-// enable, address and data into a hold register and sent to the core as a level,
-// which falls when the core's completion level is seen. A request that the core's
-// reset level interrupts is finished without a completion and reads 0, and one
-// still held by the host across a register-side reset is acknowledged after it
-// without being sent again. reg_ack stays low while either side is in reset.
+// Register port front end on reg_clk. A request is sampled together with its
+// write enable, address and data, moved into a hold register when it starts,
+// and sent to the core as a level, which falls when the core's completion level
+// is seen. A request that the core's reset level interrupts is finished without
+// a completion and reads 0, and one still held by the host across a
+// register-side reset is acknowledged after it without being sent again.
+// reg_ack stays low while either side is in reset.
 module reg_frontend (
   input  logic        reg_clk,
   input  logic        reg_rst,
@@ -27,6 +28,10 @@ module reg_frontend (
 );
 
   logic request_pin_q;
+  logic request_we_q;
+  logic [7:0] request_addr_q;
+  logic [29:0] request_wdata_q;
+  logic pin_clk;
   logic done_q;
   logic ack_seen;
   logic core_in_reset;
@@ -54,6 +59,23 @@ module reg_frontend (
   // high across a reset is told apart from one raised after it.
   always_ff @(posedge reg_clk) begin
     request_pin_q <= reg_req;
+  end
+
+  // The fields are taken at the edge that first samples reg_req and kept while
+  // it stays sampled high. A host reset with the port may drop reg_req and change
+  // the fields together, and the access then starts with the fields of its own
+  // request or not at all.
+  clock_gate u_pin_gate (
+    .clk(reg_clk),
+    .enable(!request_pin_q),
+    .test_enable(scan_en),
+    .gated_clk(pin_clk)
+  );
+
+  always_ff @(posedge pin_clk) begin
+    request_we_q <= reg_we;
+    request_addr_q <= reg_addr;
+    request_wdata_q <= reg_wdata[29:0];
   end
 
   // handshake state
@@ -92,9 +114,9 @@ module reg_frontend (
   );
 
   always_ff @(posedge hold_clk) begin
-    req_we <= reg_we;
-    req_addr <= reg_addr;
-    req_wdata <= reg_wdata[29:0];
+    req_we <= request_we_q;
+    req_addr <= request_addr_q;
+    req_wdata <= request_wdata_q;
   end
 
   // read data capture
