@@ -2459,6 +2459,91 @@ module tapiolite_tb;
     wait_cycles(200);
     reg_expect(ADDR_FILL_COLOR, previous);
     reg_expect(ADDR_ID, ID_VALUE);
+
+    reg_reset_during_request();
+  endtask
+
+  // A register-side reset in the first three reg_clk cycles of an access, with
+  // a host that is reset with the port. The host lowers reg_req and drives its
+  // own reset values on the other fields, at the fall when its flops reset
+  // asynchronously, or just after its next edge when they reset synchronously.
+  // The access must be performed as requested or not at all.
+  localparam logic [31:0] SWEEP_BLEND = 32'd2;
+  localparam logic [31:0] SWEEP_FILL_BEFORE = 32'h222;
+  localparam logic [31:0] SWEEP_FILL_WRITTEN = 32'h111;
+  localparam logic [31:0] HOST_RESET_WDATA = 32'd5;
+  localparam int SWEEP_STEPS = 30;
+
+  task automatic reg_reset_during_request();
+    logic [31:0] earlier [9];
+    logic [31:0] value;
+    realtime start;
+    realtime finish;
+    bit aborted;
+    bit reset_seen;
+    bit write;
+    bit synchronous;
+    string access;
+    string host_kind;
+    int performed;
+    reg_write(ADDR_BLEND, SWEEP_BLEND);
+    reg_write(ADDR_FILL_COLOR, SWEEP_FILL_BEFORE);
+    for (int a = 0; a < 9; a++) begin
+      reg_access(1'b0, 8'(a), 32'h0, value, start, finish, aborted, reset_seen);
+      earlier[a] = value;
+    end
+    performed = 0;
+
+    // the fall moves in 1 ns steps from 0.5 ns after the request
+    for (int n = 0; n < 4 * SWEEP_STEPS; n++) begin
+      write = n % 2 == 0;
+      synchronous = n % 4 >= 2;
+      access = write ? "write" : "read";
+      host_kind = synchronous ? "synchronously reset" : "asynchronously reset";
+      while (reg_busy)
+        @(negedge reg_clk);
+      reg_busy = 1'b1;
+      @(posedge reg_clk);
+      #0.25;
+      reg_req = 1'b1;
+      reg_we = write;
+      reg_addr = write ? ADDR_FILL_COLOR : ADDR_ID;
+      reg_wdata = write ? SWEEP_FILL_WRITTEN : random32();
+      #(0.5 + real'(n / 4));
+      off_edges();
+      reg_rst_n = 1'b0;
+      reg_side_resets++;
+      if (synchronous) begin
+        @(posedge reg_clk);
+        #0.25;
+      end
+      reg_req = 1'b0;
+      reg_we = 1'b1;
+      reg_addr = ADDR_BLEND;
+      reg_wdata = HOST_RESET_WDATA;
+      #(RESET_MIN_NS);
+      off_edges();
+      reg_rst_n = 1'b1;
+      repeat (4)
+        @(negedge reg_clk);
+      reg_busy = 1'b0;
+
+      // every register, against its value before the access
+      for (int a = 0; a < 9; a++) begin
+        reg_access(1'b0, 8'(a), 32'h0, value, start, finish, aborted, reset_seen);
+        if (8'(a) == ADDR_FILL_COLOR && write && value == SWEEP_FILL_WRITTEN) begin
+          performed++;
+          reg_write(ADDR_FILL_COLOR, SWEEP_FILL_BEFORE);
+        end else if (value != earlier[a]) begin
+          report_error($sformatf("register %h read %h after a register-side reset %0d.5 ns into a %s with a %s host, expected %h",
+                                 a, value, n / 4, access, host_kind, earlier[a]));
+          if (register_write_mask(8'(a)) != 0)
+            reg_write(8'(a), earlier[a]);
+        end
+      end
+    end
+    $display("writes performed across a register-side reset in their first three cycles: %0d of %0d",
+             performed, 2 * SWEEP_STEPS);
   endtask
 
   task automatic both_reset_pulse(realtime length);
@@ -2648,7 +2733,7 @@ module tapiolite_tb;
     case (test)
       "workload", "decomp", "handoff": watchdog_ns = 12000.0;
       "idle": watchdog_ns = 6000.0;
-      "registers": watchdog_ns = 150000.0;
+      "registers", "reset_reg": watchdog_ns = 150000.0;
       default: watchdog_ns = 80000.0;
     endcase
     #(watchdog_ns);
