@@ -297,10 +297,12 @@ check-slvt-case:
 	  echo "tests/cases/slvt_heavy.v: caught"; grep "^FAIL" $(BUILD)/slvt_case.log; \
 	fi
 
-# Window read to pixel port, on the testbench's full-rate, stall and handoff runs
+# Window read to pixel port, on the testbench's full-rate, stall and handoff
+# runs, and on the full-rate workload with a two-edge pix_ready dip every 16
+# cycles, which gives the slowest pairs
 LATENCY_RTL ?= $(RTL_FILES)
 LATENCY_DIR ?= $(BUILD)/latency
-LATENCY_RUNS := test=workload test=stress,seed=1 test=stress,seed=2 test=handoff
+LATENCY_RUNS ?= test=workload test=workload,pix_dip=16 test=stress,seed=1 test=stress,seed=2 test=handoff
 check-latency:
 	@mkdir -p $(LATENCY_DIR)
 	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps --top-module latency_tb \
@@ -321,6 +323,14 @@ check-latency-case:
 	  echo "tests/cases/latency_compositor_late.sv: caught"; grep "^LATENCY worst\|^LATENCY FAIL" $(BUILD)/latency_case/test_workload.log; \
 	else \
 	  echo "tests/cases/latency_compositor_late.sv: not caught"; exit 1; \
+	fi
+	@rm -rf $(BUILD)/latency_dip_case
+	@$(MAKE) -s check-latency LATENCY_DIR=$(BUILD)/latency_dip_case \
+	  LATENCY_RUNS="test=workload,pix_dip=16,latency_limit=8" > /dev/null 2>&1 || true
+	@if grep -q "^LATENCY FAIL" $(BUILD)/latency_dip_case/test_workload_pix_dip_16_latency_limit_8.log; then \
+	  echo "pix_ready dip judged against 8 cycles: caught"; grep "^LATENCY worst\|^LATENCY FAIL" $(BUILD)/latency_dip_case/test_workload_pix_dip_16_latency_limit_8.log; \
+	else \
+	  echo "pix_ready dip judged against 8 cycles: not caught"; exit 1; \
 	fi
 
 # Cell models for netlist simulation, and the logic netlist of the routed database

@@ -21,11 +21,17 @@ module latency_tb;
   wire bg_read = |(bg_enable & ~bg_write);
   wire pix_move = bench.pix_valid & bench.pix_ready;
 
-  localparam int LIMIT = 9;
+  // +latency_limit gives the bound for the check's own bad case
+  int limit = 9;
+
+  initial
+    void'($value$plusargs("latency_limit=%d", limit));
 
   // Cycles are counted at the rising edge, with the values sampled there. The
   // window read is the edge at which the banks sample the address, and a pair that
   // moves at edge T reached pix_data at edge T - 1 if pix_ready stayed at 1.
+  // Low pix_ready edges are counted from the edge after the read, so a pair
+  // read while pix_ready is 0 is still held to the bound.
   longint cycle = 0;
   longint stalls = 0;
   longint read_cycle [$];
@@ -42,6 +48,7 @@ module latency_tb;
 
   always @(posedge clk) begin
     cycle++;
+    stalls += longint'(!bench.pix_ready);
     if (rst) begin
       read_cycle.delete();
       read_stalls.delete();
@@ -61,11 +68,11 @@ module latency_tb;
         check_pair(int'(cycle - 1 - read_cycle.pop_front()), stalls != read_stalls.pop_front());
       end
     end
-    stalls += longint'(!bench.pix_ready);
   end
 
-  // The bound holds for a pair that sees pix_ready at 1 from its read on. Pairs
-  // with pix_ready low on the way are counted apart, since their wait is the display's.
+  // The bound holds for a pair that sees pix_ready at 1 at every edge after its
+  // read. Pairs with pix_ready low on the way are counted apart, since their wait
+  // is the display's.
   function automatic void check_pair(int latency, bit was_held);
     pairs++;
     if (was_held) begin
@@ -75,7 +82,7 @@ module latency_tb;
     end
     histogram[latency < 31 ? latency : 31]++;
     worst = (latency > worst) ? latency : worst;
-    if (latency > LIMIT) begin
+    if (latency > limit) begin
       over++;
       if (over <= 10)
         $display("LATENCY ERROR: pair %0d read at edge %0d reached pix_data %0d cycles later", pairs, cycle - 1 - latency, latency);
@@ -93,9 +100,9 @@ module latency_tb;
     if (unmatched || pairs - held == 0 || fg_reads != bg_reads || read_cycle.size() != 0)
       $display("LATENCY FAIL: no pair saw pix_ready at 1 throughout, or reads and pairs do not match");
     else if (over != 0)
-      $display("LATENCY FAIL: %0d pairs above %0d cycles", over, LIMIT);
+      $display("LATENCY FAIL: %0d pairs above %0d cycles", over, limit);
     else
-      $display("LATENCY PASS: at most %0d cycles (limit %0d)", worst, LIMIT);
+      $display("LATENCY PASS: at most %0d cycles (limit %0d)", worst, limit);
   end
 
 endmodule

@@ -311,6 +311,8 @@ module tapiolite_tb;
   int pix_burst = 0;
   bit layer_hold_low = 1'b0;
   bit pix_hold_low = 1'b0;
+  // +pix_dip=P holds pix_ready at 0 for two edges of every P
+  int pix_dip_period = 0;
   int pix_stall_after = -1;
   int pix_stall_length = 0;
   int pix_stall_end_pair = -1;
@@ -899,6 +901,8 @@ module tapiolite_tb;
       sink = sink_ready(layer_hold_low, layer_stall, layer_burst_chance, layer_burst);
       layer_ready <= sink;
       sink = sink_ready(pix_hold_low, pix_stall, pix_burst_chance, pix_burst);
+      if (pix_dip_period > 0)
+        sink = cycle % longint'(pix_dip_period) < longint'(pix_dip_period - 2);
       pix_ready <= sink;
     end
   end
@@ -1645,6 +1649,7 @@ module tapiolite_tb;
   // Tests
   task automatic test_workload();
     real warp_spacing;
+    real warp_limit;
     real decomp_spacing;
     power_on_reset();
     configure(2, 0, 12, 32, 30'(random32()));
@@ -1660,8 +1665,12 @@ module tapiolite_tb;
     $display("FIGURE decomp_tile_cycles %0.2f", decomp_spacing);
     $display("FIGURE load_start_ns %0.1f", load_start_ns);
     $display("FIGURE load_end_ns %0.1f", load_end_ns);
-    if (warp_spacing < 0.0 || warp_spacing > 384.0)
-      report_error($sformatf("output tiles every %0.2f cycles, above 384", warp_spacing));
+    // a pix_ready dip stretches the output tile period by the dip's share
+    warp_limit = 384.0;
+    if (pix_dip_period > 0)
+      warp_limit = 384.0 * real'(pix_dip_period) / real'(pix_dip_period - 2);
+    if (warp_spacing < 0.0 || warp_spacing > warp_limit)
+      report_error($sformatf("output tiles every %0.2f cycles, above %0.1f", warp_spacing, warp_limit));
     if (decomp_spacing < 0.0 || decomp_spacing > 256.0)
       report_error($sformatf("layers tiles every %0.2f cycles, above 256", decomp_spacing));
     reg_expect(ADDR_DECOMP_TILES, 32'd18);
@@ -2705,6 +2714,7 @@ module tapiolite_tb;
     void'($value$plusargs("period_ns=%f", period_ns));
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("pix_dip=%d", pix_dip_period));
     clk_high_ns = $floor(period_ns * 500.0) / 1000.0;
     clk_low_ns = period_ns - clk_high_ns;
     rng.seed(seed);
