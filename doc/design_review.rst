@@ -148,4 +148,5 @@ severity, the fix, and the testbench run (``+test=NAME`` of
      - serious
      - Queue limited to R + (9 - L) slots, with the latency measured after
        a long stall too.
-     - ``handoff``
+     - ``handoff``; ``make check-latency`` with a two-cycle ``pix_ready``
+       dip

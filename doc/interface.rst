@@ -29,7 +29,7 @@ moves. Ready may rise and fall freely.
      - 1
      -
      - east
-     - core clock, 889 ps
+     - core clock, 889 ps, or slower up to 2 ns
    * - ``rst_n``
      - in
      - 1
@@ -170,9 +170,12 @@ first beat moved earlier is finished.
 
 A pixel's layers beat leaves only after its old background beat has moved,
 so a source must not wait for layers beats before sending background.
-``cam_ready`` and ``bg_ready`` may stay low while layers beats wait on
-``layer_ready``. The camera stream runs at most two tiles ahead of the
-layers stream.
+A source must not wait for background beats before sending camera beats
+either, because background beats are taken only after the tile's last
+camera beat. ``cam_ready`` and ``bg_ready`` may stay low while layers beats
+wait on ``layer_ready``. The camera stream runs at most two tiles ahead of
+the layers stream: a tile's first camera beat can move while the layers
+stream is still in the tile two before it, never three before.
 
 Tile configuration
 ~~~~~~~~~~~~~~~~~~
@@ -243,9 +246,10 @@ Throughput
 ~~~~~~~~~~
 
 With every valid held at 1 and ``layer_ready`` at 1, a layers tile leaves
-every 256 cycles after the first tile. With ``layer_ready`` at 1, a
-tile's first layers beat leaves at most 20 cycles after its last camera
-beat has moved.
+every 256 cycles after the first tile. With ``layer_ready`` and
+``bg_valid`` at 1, and the previous tile's layers beats all gone by its
+last camera beat, a tile's first layers beat leaves at most 20 cycles after
+that beat.
 
 Warp
 ----
@@ -288,7 +292,9 @@ output pixel (0, 0), TR to (16, 0), BL to (0, 16) and BR to (16, 16). The
 tag is returned on ``pix_tag`` with every pair of the tile.
 
 The block holds two records: the one in use and the next, so the next
-record can load while a tile is warped.
+record can load while a tile is warped. The next record goes into use, and
+a third can load, at the latest once the tile's last window read has been
+made and the next record has loaded.
 
 Window fill
 ~~~~~~~~~~~
@@ -326,8 +332,8 @@ Window and footprint
 ~~~~~~~~~~~~~~~~~~~~
 
 Each coordinate is first clamped to [0, 1983], that is from texel 0 to
-30 + 63/64, and ``STATUS.EDGE`` is set when any coordinate of a tile is
-clamped. A pixel then has integer part ``x = u >> 6`` (0 to 30) and fraction
+30 + 63/64, and ``STATUS.EDGE`` is set when any coordinate of a tile lies
+outside [0, 1983]. A pixel then has integer part ``x = u >> 6`` (0 to 30) and fraction
 ``fx = u & 63``, and likewise y and fy.
 
 The pair's window, per layer, is the quad-aligned 4 x 4 texel block with
@@ -396,19 +402,29 @@ cycle. For each tile the banks see 256 fill writes and then 128 read cycles
    moved waits in the fill input register with ``fill_ready`` at 0, and is
    written the edge after the actual last read.
 
-No bank is therefore read before its last write, and no bank cycle is idle
-when the beats are there to write. With every valid and ``pix_ready`` held
-at 1, an output tile leaves every 384 cycles.
+No bank is therefore read before its last write, and with two lanes no
+bank cycle is idle when the beats are there to write. With every valid and
+``pix_ready`` held at 1, an output tile leaves every 384 cycles.
+
+The figures above are for two lanes (``LANES`` = 2, the default). With
+``LANES`` = 1 a pair's layers are read on consecutive cycles and a pair
+issues at most every second cycle while slots are free. The first pair is
+on ``pix_data`` after A+11 (8 cycles from its foreground read), the next
+fill's first beat can move at A+256 and is written after the last read, and
+an output tile leaves every 512 cycles.
 
 Latency
 ~~~~~~~
 
 A pair reaches ``pix_data`` at most 9 cycles after its window read when
-``pix_ready`` is 1 from the window read until the pair reaches
-``pix_data``, whatever ``pix_ready`` did before. The window read is the
-``clk`` edge at which the banks sample the pair's address. With
+``pix_ready`` is 1 at every edge after the window read until the pair
+reaches ``pix_data``, whatever ``pix_ready`` did before. The window read is
+the ``clk`` edge at which the banks sample the pair's address. With
 ``pix_ready`` held at 1 a pair is at the port 7 cycles after its window
-read, so the first pair of a tile is on ``pix_data`` after edge A+10.
+read, so the first pair of a tile is on ``pix_data`` after edge A+10. The
+bound is reached after a short dip: when ``pix_ready`` falls for two edges
+after a steady stretch, the pair read at the second low edge takes 9
+cycles, with nine pairs ahead of it in the full output queue.
 
 A pair issues only against a slot reserved in the output queue. The queue
 has 10 slots (the output register and nine entries), which is the credit
@@ -434,7 +450,10 @@ An access is a four-phase handshake on ``reg_clk``:
    sees ``reg_ack`` at 0.
 
 ``reg_we``, ``reg_addr`` and ``reg_wdata`` must hold from step 1 until
-``reg_ack`` rises. ``reg_rdata`` holds from step 2 until ``reg_ack`` falls,
+``reg_ack`` rises. A host that is reset with the register port may lower
+``reg_req`` during the reset without waiting for ``reg_ack``, and change
+its other fields with it. The access is then performed as requested or not
+at all. ``reg_rdata`` holds from step 2 until ``reg_ack`` falls,
 and is 0 for a write.
 An access takes about eight ``reg_clk`` cycles, because the request and its
 completion each cross between the clocks through a two-flop synchronizer.
@@ -496,7 +515,8 @@ have no effect.
      - 0 ``EDGE``, 1 ``MINIFY``
      - RW1C
      - 0
-     - sticky warp clamps, cleared by writing 1
+     - sticky warp clamps, cleared by writing 1, set at the window read of
+       the pair concerned (its background read with one lane)
    * - 0x07
      - ``DECOMP_TILES``
      - 31:0
@@ -546,6 +566,8 @@ a core reset.
   is 0, and it stays 0 until the reset has ended and its synchronizer has
   released it. No beat moves on a core stream in that time. Beats that had
   moved earlier and not yet left are lost, as are the tiles in progress.
+  A source may lower valid while ``rst_n`` is low. Its first beat after the
+  reset starts a tile, a record or a fill.
 - Every register returns to its reset value.
 - An access in progress is not replayed. The register port completes it
   after both resets have ended: ``reg_ack`` rises, and ``reg_rdata`` is the
@@ -555,7 +577,7 @@ a core reset.
   have been performed before the reset, and is lost either way, since the
   reset clears every register.
 - ``reg_ack`` is 0 from four ``reg_clk`` cycles after ``rst_n`` falls until
-  two ``reg_clk`` cycles after the core reset has ended. An access whose
+  two ``reg_clk`` cycles after ``rst_n`` rises. An access whose
   ``reg_ack`` was already 1 sees it fall and rise again while ``reg_req``
   stays 1.
 - An access whose ``reg_req`` rises three or more ``reg_clk`` cycles after
@@ -573,6 +595,9 @@ a core reset.
   is free. If ``reg_req`` is still 1 when the reset has ended, ``reg_ack``
   rises for it once the core is out of reset, with ``reg_rdata`` either the
   value read or 0, and the access is not sent again.
+- An access whose ``reg_req`` rises two or more ``reg_clk`` cycles after
+  ``reg_rst_n`` falls waits until the reset has ended and is then performed
+  once.
 - The core streams and registers are not affected.
 
 Both resets

@@ -310,6 +310,13 @@ slots suffice.
 Register file
 -------------
 
+The front end on ``reg_clk`` samples ``reg_req`` at every edge, and the
+request's write enable, address and data at the same edge behind a clock
+gate that is open while no request is sampled. A start then moves these
+fields into the hold register that the core reads. A host that is reset
+with the port can lower ``reg_req`` and change its fields in any cycle, and
+the access still starts with the fields of its own request or not at all.
+
 The register file sits on ``clk`` behind the request synchronizer. The
 two 32-bit tile counters (``DECOMP_TILES`` and ``WARP_TILES``) are split
 at bit 8. A carry flag is registered with each counter and is 1 exactly

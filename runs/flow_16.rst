@@ -147,7 +147,8 @@ frozen, antenna, levels, faults, record), and every own check passed.
 Own checks on the same database: floorplan and scan chains (utilization
 54.9%), clock-gated share 99.7%, SLVT share 2.6% of 76,261 cells (RVT
 68,553, LVT 5,694, SLVT 2,014), latency at most 7 cycles at full rate and
-8 with stalls, the shift-reset proof, scan shift through every chain
+8 with stalls (a count that left out pairs read at a low ``pix_ready``
+edge; see flow-17), the shift-reset proof, scan shift through every chain
 (9,877 bits) and power (cells 27.63 mW at TT on full load; idle 8.0% and
 decomposition 31.9% of it).
 

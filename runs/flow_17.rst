@@ -85,7 +85,9 @@ same clone with the file beside it passed (2 of 2 items).
 
 Own checks: floorplan and scan plan, clock-gated share 99.7%, SLVT share
 2.6% (RVT 68,553, LVT 5,694, SLVT 2,014), latency at most 7 cycles at
-full rate and 8 with stalls, the shift-reset proof, scan shift through
+full rate and 8 with stalls (the check then left out pairs read at a low
+``pix_ready`` edge; counted from the edge after the read, the design gives
+9 after a two-cycle dip), the shift-reset proof, scan shift through
 every chain (9,877 bits), the views' SDC read-back, and power: cells
 27.63 mW at TT on full load, idle 8.0% and decomposition 31.9% of it,
 the same as the specification's table (flow-16). The final picture

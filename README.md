@@ -148,7 +148,7 @@ block's flat timing; there is no separate flat-timing script.
 | SLVT share | 25% of cells at most | 2.6% | flow-17 |
 | idle and decomposition power | 15% and 40% of full load | 8.0% and 31.9% (standard cells, full load 27.63 mW at TT, routed netlist with parasitics, `make check-power`); sign-off's workload power with the SRAMs 73.95 mW | flow-17 |
 | flops behind clock gates | 90% at least | 99.7% | flow-17 |
-| window read to pixel | 9 cycles at most | 7 cycles at full rate, 8 at most with stalls | flow-17 |
+| window read to pixel | 9 cycles at most | 7 cycles at full rate, 9 after a two-cycle `pix_ready` dip | `make check-latency` at e9ceb69 |
 | output tile throughput | 384 cycles | 384 cycles | testbench `workload` |
 | layers tile throughput | 256 cycles | 256 cycles | testbench `workload` |
 | cells | about 50,000 | 62,265 at synthesis, 76,261 placed after the Vt stage (58,279 in sign-off's count, buffers and ties aside) | flow-17 |
@@ -250,7 +250,7 @@ four-state, latency, SLVT and shift-reset checks with their bad cases, and
 | `make check-floorplan` | outline, utilization, keep-outs, pin sides, macro orientation, routing layers and scan chains |
 | `make check-clock-gating` | share of flops behind a clock gate |
 | `make check-x` | four-state Icarus run: no control output unknown after reset |
-| `make check-latency` | window read to pixel port on the full-rate, stall and handoff runs |
+| `make check-latency` | window read to pixel port on the full-rate, two-cycle `pix_ready` dip, stall and handoff runs |
 | `make check-slvt` | SLVT share of the cells of the final database |
 | `make check-shift-reset` | proof behind the shift-mode hold exception on the reset synchronizers |
 | `make check-scan` | shift through every chain of the final netlist |
