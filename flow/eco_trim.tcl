@@ -388,6 +388,42 @@ if {[llength $trimmed]} {
 puts "TRIM: [llength $trimmed] hold buffers removed"
 report_state "after the hold buffers"
 
+# ---------------------------------------------------------------------------
+# Enable drivers beside their clock gates
+# ---------------------------------------------------------------------------
+# A clock gate's enable is checked at its clock pin, which sits ahead of its
+# flops' mean, and an enable formed from an input port has only the port's
+# budget. On flow-18 the AO21 that forms the classify pin gate's enable from
+# bg_valid stood 49 um (x plus y) from the gate, pulled there by its two
+# inputs from the core: its output took 17.6 fF, the enable's transition was
+# 113 ps, the gate's setup time 96 ps, and the enable missed setup by 21 ps
+# in the ECO's estimate, with 87 ps and more of slack on the other inputs.
+# The driver of an enable that misses setup, when it drives nothing else
+# and stands more than 10 um from its gate, moves beside the gate, and the
+# legalizer after repair finds its site.
+set moved_drivers {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set slack [get_property [get_pins [$inst getName]/ENA] slack_max]
+  if {$slack >= 0} continue
+  set net [[$inst findITerm ENA] getNet]
+  if {[llength [$net getITerms]] != 2 || [llength [$net getBTerms]]} continue
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+  }
+  if {$driver eq "" || [string match ICG* [[$driver getMaster] getName]]} continue
+  lassign [$driver getLocation] driver_x driver_y
+  lassign [$inst getLocation] gate_x gate_y
+  set distance [expr {abs($driver_x - $gate_x) + abs($driver_y - $gate_y)}]
+  if {$distance <= [ord::microns_to_dbu 10]} continue
+  $driver setLocation $gate_x $gate_y
+  dict set moved_drivers [$driver getName] 1
+  puts [format "TRIM: enable driver %s of %s (%.1f ps) moved %.1f um to its gate" [$driver getName] \
+    [$inst getName] $slack [ord::dbu_to_microns $distance]]
+}
+puts "TRIM: [dict size $moved_drivers] enable drivers moved to their gates"
+
 # Nets changed so far: those of changed cells and of removed ones, and the
 # clock nets that lost or gained a pin
 proc changed_since {before} {
@@ -444,12 +480,14 @@ foreach step [list {repair_design -slew_margin 15} $setup_repair {repair_timing 
 }
 report_state "after repair (estimate)"
 
-# Only new and changed cells move (see eco.tcl).
+# Only new and changed cells move (see eco.tcl), and the enable drivers
+# moved above.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED" &&
-      [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+      [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName] &&
+      ![dict exists $moved_drivers $name]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
