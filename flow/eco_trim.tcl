@@ -256,6 +256,12 @@ foreach {reg off} $ordered {
     set here [arrival [pin_name $tree_input($node)]]
     set up $tree_parent($node)
     for {set k 1} {$k <= 3 && $up ne "" && $tree_parent($up) ne ""} {incr k} {
+      # Only buffers are passed: a clock gate or an inverter above the node
+      # stays between it and the root. On flow-18 the classify pin valid
+      # register, the only load of its gate, was hung on the gate's own clock
+      # net, which bypassed the gate and left its output without a load
+      # (detailed routing then stopped with DRT-0222).
+      if {![string match BUF* [[[$block findInst $up] getMaster] getName]]} break
       set target_iterm $tree_input($up)
       set shift [expr {$here - [arrival [pin_name $target_iterm]]}]
       set fits 1
