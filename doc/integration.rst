@@ -328,7 +328,7 @@ the resets directly, bypassing the synchronizers. In capture
 
    * - chains
      - clock
-     - flops each (flow-12 to flow-16)
+     - flops each (flow-18)
    * - 0 to 3, 5 to 8, 10 to 13
      - ``clk``
      - 653
@@ -337,9 +337,9 @@ the resets directly, bypassing the synchronizers. In capture
      - 652
    * - 15
      - ``reg_clk``
-     - 79
+     - 118
 
-That is 9,871 scan flops (the stitching logs of flow-12 to flow-15; flow-16 kept them). The four flops of the two reset synchronizers
+That is 9,910 scan flops (the stitching log of flow-18). The four flops of the two reset synchronizers
 are not scanned. The scan flop has only an inverted output, so every link
 inverts, and a chain of odd length returns its data inverted at
 ``scan_out``. The chains are stitched after global placement and regrouped

@@ -286,7 +286,9 @@ Pipeline from the window read
      - output register, ``pix_data`` at the port
 
 A pair is at the port 7 cycles after its window read, against the
-specification's limit of 9. With one shared lane it is 8.
+specification's limit of 9. With one shared lane it is 8. The pair read at
+the second low edge of a two-cycle ``pix_ready`` dip after a steady stretch
+takes 9, with nine pairs ahead of it in the full output queue.
 
 The select stage has the deepest logic in the lanes. Decoding the offsets
 there as well put a compare and two levels of select buffers ahead of the
@@ -626,13 +628,18 @@ mode too):
 for a late register, the highest node of the tree above it whose port
 registers are all beyond 40 ps, with at most 16 other registers below it,
 is taken off its net and joined to the net one to three levels up, the
-fewest levels that bring each of those port registers within 28 ps; early
-port registers on one net get a BUFx4 ahead of their clock pins. Macro
+fewest levels that bring each of those port registers within 28 ps, passing
+buffers only (never a clock gate or an inverter); early port registers on
+one net get a BUFx4 ahead of their clock pins. Macro
 clock pins below a moved node move with it; the count of 16 takes in
 registers only. A port register that captures earlier now has less setup
 time on its input path and more hold time: the hold buffers in front of
 its data pin are taken out, from the register backwards, while setup is
-short of 15 ps and hold at FF keeps 10 ps over them. These edits are made
+short of 15 ps and hold at FF keeps 10 ps over them. The driver of a
+clock gate's enable that misses setup moves beside the gate when it drives
+nothing else and stands more than 10 um away, because the enable is checked
+at the gate's clock pin, ahead of its flops, and a long enable net adds its
+wire and a slow transition to the gate's setup time. These edits are made
 before the incremental global route opens (inside it ``remove_buffers``
 stopped with GRT-0703, the router holding no segments for the nets that it
 merges), and each changed net is disconnected from one load and connected

@@ -233,7 +233,9 @@ the model file copied in):
    * - SLVT share
      - pass: 1.2% of 75,706 cells
    * - four-state (X) check, latency, shift-reset proof
-     - pass: latency at most 7 cycles at full rate and 8 with stalls
+     - pass: latency at most 7 cycles at full rate and 8 with stalls (a
+       count that left out pairs read at a low ``pix_ready`` edge; see
+       flow-17)
    * - scan shift through every chain of the final netlist
      - pass: 9,877 bits checked at ``scan_out``
    * - power ratios (TT, routed netlist with parasitics)

@@ -158,7 +158,8 @@ slack and clocks.
 Every own check passed on this database: floorplan and scan chains
 (utilization 54.9%, chains of 653, 652 and 79 flops), clock-gated share
 99.7%, SLVT share 2.6% of 76,211 cells, the four-state check, latency (at
-most 7 cycles at full rate, 8 with stalls), the shift-reset proof, scan
+most 7 cycles at full rate, 8 with stalls, by a count that left out pairs
+read at a low ``pix_ready`` edge; see flow-17), the shift-reset proof, scan
 shift through every chain (9,877 bits) and power (cells 27.61 mW at TT on
 full load; idle 7.9% and decomposition 31.9% of it).
 

@@ -120,12 +120,19 @@ Nothing is pending at sign-off. Weaknesses that remain:
 * electrical: slew misses at SS from 82 pins (flow-10) to none at any
   corner since flow-13 (worst 311.3 ps against 320 ps on flow-16).
 
-The RTL was frozen at commit 1eb94c4. Two changes since have a written
+The RTL was frozen at commit 1eb94c4. Three changes since have a written
 reason: commit 78c0346 (the reset synchronizer's first stage feeds one
-flop) answers sign-off's crossing check on flow-7, and commit 54fe394
+flop) answers sign-off's crossing check on flow-7, commit 54fe394
 removes the multipliers' isolation ANDs, which saved no power on any
 workload and sat on flow-10's worst setup path
-([runs/isolation.rst](runs/isolation.rst), review finding R10). The
+([runs/isolation.rst](runs/isolation.rst), review finding R10), and
+commit 97154cc samples the register request's fields at the edge that
+first samples `reg_req`, so that a host reset with the register port
+cannot start an access with its reset values
+([runs/flow_18.rst](runs/flow_18.rst)). That change was laid out again
+(flow-18) rather than patched by an ECO, so no ECO script or patch stands
+outside the flow: the ECO, trim and Vt stages are stages of
+`make signoff`. The
 outline is fixed at 264.6 x 176.4 um (46,675 um2), a locked goal.
 
 The block is one flat level, so the timing that `signoff` reports is the
