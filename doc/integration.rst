@@ -190,10 +190,10 @@ either stop at the outline or lie on the block's M8 straps. The block's
 static IR drop is computed with ideal supplies at its M9 pins. The drop of
 the SoC grid up to those pins adds to it, so the SoC grid may take only
 what the block's figure leaves of the specification's 3% per rail. On
-flow-16 that figure is 1.92% on VDD (13.4 mV at (19.2, 160.1) um) and
-1.66% on VSS (11.6 mV), so the SoC grid may drop up to about 1.1% of the
-supply before the block's pins (flow-15: 1.92% and 1.66%; flow-13: 1.90%
-and 1.69%; flow-12, without the top VDD strap: VDD 3.04%).
+flow-18 that figure is 1.72% on VDD (12.0 mV at (19.1, 160.7) um) and
+1.51% on VSS (10.6 mV), so the SoC grid may drop up to about 1.2% of the
+supply before the block's pins (flow-16: 1.92% and 1.66%; flow-12,
+without the top VDD strap: VDD 3.04%).
 
 Clocks
 ------
@@ -205,8 +205,8 @@ SoC need hold no relation between them. In scan shift both run at 10 ns.
 Each instance builds its own clock trees, and the delay from a clock pin
 to the block's registers is large. The timing models carry it as
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on each clock
-pin. In the views of flow-16 (rising edge, ps; flow-15's views gave
-412.8 and 648.5 ps for the SS minimum and maximum of ``clk``):
+pin. In the views of flow-18 (rising edge, ps; flow-16's views gave
+412.5 and 633.5 ps for the SS minimum and maximum of ``clk``):
 
 .. list-table::
    :header-rows: 1
@@ -217,15 +217,15 @@ pin. In the views of flow-16 (rising edge, ps; flow-15's views gave
      - FF min
      - FF max
    * - ``clk``
-     - 412.5
-     - 633.5
-     - 228.3
-     - 368.3
+     - 464.0
+     - 669.6
+     - 272.2
+     - 413.8
    * - ``reg_clk``
-     - 122.2
-     - 144.5
-     - 68.2
-     - 78.4
+     - 130.1
+     - 149.0
+     - 70.8
+     - 82.0
 
 The SoC's clock tree must treat each instance's ``clk`` and ``reg_clk``
 pins as sinks with that insertion delay of their own (OpenROAD's
@@ -351,7 +351,11 @@ final netlist.
 Open items
 ----------
 
-The block is not yet signed off. The status in the README and the entries
-of ``signoff/pending`` list what remains open, each with its latest
-figure. This page repeats none of them, because they change from run to
-run.
+The current design (flow-18) is not signed off: setup at SS, port skew,
+clock-pin slew at TT and slew at FF miss by small margins, and
+``signoff/pending`` lists each with its figure. The figures on this page
+are flow-18's, and the views in ``views/`` are its own. Release 1.1
+(flow-17) is signed off but has the register port fault that the current
+RTL mends (a host reset with the register port early in an access could
+start a write with its reset values), so it suits an SoC only where the
+control processor is never reset apart from the block.

@@ -175,3 +175,12 @@ their typical-only views and are estimates.
      - 0 judged markers
      - 10,772
      - :doc:`flow_17`
+   * - flow-18
+     - sign-off (register port field sampling, laid out again from synthesis: SIGNOFF FAIL, 26 passed, slack, clocks and electrical failed)
+     - -8.3
+     - -18.0
+     - +5.4 (FF)
+     - 0
+     - 0 judged markers
+     - 10,926
+     - :doc:`flow_18`

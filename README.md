@@ -11,7 +11,7 @@ hold the tile buffers and the window banks.
 
 ![Routed design](doc/images/routed.png)
 
-The picture is the routed design of runs flow-16 and flow-17 (the same) on the 264.6 x 176.4 um
+The picture is the routed design of run flow-18 on the 264.6 x 176.4 um
 outline (made by `flow/route_image.py` from its final DEF): standard cells
 without filler in blue, the ten SRAMs in grey, pins in red, and the signal
 wiring of M5 (red), M6 (green) and M7 (violet). The eight window banks
@@ -21,44 +21,37 @@ layer pins.
 
 ## Status
 
-**The design is signed off: SIGNOFF PASS on flow-17**
-([runs/flow_17.rst](runs/flow_17.rst)): one `make signoff` in a clean
-clone of commit 71ab6db with an empty build folder
-(`FLOW_THREADS=8 ROUTE_THREADS=12 SIGNOFF_CORES=8`), every stage from
-synthesis to the views and sign-off in one run of 253 minutes: 29 checks
-passed (not applicable: lock, frozen, antenna, levels, faults), every own
-check passed on the same database, and the record check found the
-figures of `runs/signoff.csv` unchanged (23 of 23). The lock check needs
-the locked limits file beside the clone, which that run's folder lacked;
-`signoff run signoff/tapiolite.toml --only lock` on the same clone with
-it passed. `signoff/pending` is empty.
+**The current RTL is not signed off: SIGNOFF FAIL on flow-18**
+([runs/flow_18.rst](runs/flow_18.rst)), 26 checks passed, slack, clocks
+and electrical failed by small margins (setup -8.3 ps at SS on 3
+endpoints, port skew 56.4 ps against 44.45 ps on 2 port registers,
+clock-pin slew 80.2 ps against 60 ps on 24 pins, slew at FF 323.6 ps
+against 320 ps on 10 pins). Each miss stands in `signoff/pending` with its
+cause. flow-18 is the layout of the register port change of commit
+97154cc (the request's fields are sampled with `reg_req`), built from
+synthesis in a clean clone (`FLOW_THREADS=8 ROUTE_THREADS=12`; stages up
+to the ECO at 97154cc, the trim stage and after at a99c2cd, whose changes
+touch no earlier stage's input) and signed off at commit 0877bd7 with its
+views. Every own check passed on flow-18's database. All figures below
+are from flow-18's sign-off run unless a row names another run. Local CI
+(`.ci/run` with an empty HOME) passed on commit f1c50fa in 15 minutes.
 
-flow-17 repeated flow-16 ([runs/flow_16.rst](runs/flow_16.rst)) exactly:
-flow-16 had reached SIGNOFF PASS on a database whose stages ran at
-several commits on an earlier machine, each reused by its input stamp;
-flow-17 rebuilt every stage from the committed files and each stage gave
-the same figures, down to a byte-identical routed picture. The stages
-after the ECO (commit d7a5c7a) are the trim stage, a second ECO round on
-the extracted routes that moves late port registers' branches up the
-clock tree, delays early ones and repairs hold, and the Vt stage, which
-swaps threshold flavours only (same cell size, pins and routes) for setup
-and for the port registers still late. The views in `views/` are
-flow-16's (commit f9bbd0d), and sign-off's rebuilt-views check passed on
-flow-17's. All figures below are from flow-17's sign-off run unless a row
-names another run. Local CI (`.ci/run` with an empty HOME) passed on
-commit 71ab6db and again on bf92239, 12 to 14 minutes each.
-
-flow-15 ([runs/flow_15.rst](runs/flow_15.rst)) ended at SIGNOFF FAIL with
-setup -14.9 ps, hold -8.4 ps and port skew 73.9 ps.
+The last signed-off design is release 1.1 (flow-17, below), whose RTL
+still has the register port fault that commit 97154cc mends: with a host
+that is reset together with the register port, a reset in the first two
+`reg_clk` cycles of an access could start a write with the host's reset
+values.
 
 ### Releases
 
 Release 1.1 is commit 71ab6db (tag `v1.1`): the RTL, constraints, flow
-and views of flow-16 and flow-17. `signoff run signoff/tapiolite.toml
---release` on flow-17's database, in the same clone with the locked limits
-file beside it, gave **SIGNOFF PASS** with 30 checks passed (lock
-included; not applicable: frozen, antenna, levels, faults) in 18 minutes
-on 12 cores (runs/flow_17.rst).
+and views of flow-16 and flow-17, signed off. `signoff run
+signoff/tapiolite.toml --release` on flow-17's database, with the locked
+limits file beside the clone, gave **SIGNOFF PASS** with 30 checks passed
+(lock included; not applicable: frozen, antenna, levels, faults) in 18
+minutes on 12 cores (runs/flow_17.rst). Its figures: setup +8.3 ps at
+SS, hold +2.3 ps at FF, port skew 43.1 ps, clock-pin slew 51.6 ps, IR VDD
+1.92%.
 
 Release 1.0 is commit 2657e08 (tag `v1.0`): the RTL, constraints, flow and
 views of flow-12, released with flow-12's misses listed (runs/flow_12.rst),
@@ -66,30 +59,40 @@ since closure had not reached SIGNOFF PASS then. `signoff run signoff/tapiolite.
 on flow-12's database gave SIGNOFF FAIL with 25 checks passed; failed: ir,
 drc (the stale M6.W.2 pending row alone), slack, clocks and electrical.
 
-The power table in the specification is flow-16's, whose database flow-17 rebuilt unchanged (`make power-table POWER_RUN=flow-16`:
-27.63 mW of standard cells at TT on full load, 22.18 mW at SS and
-35.79 mW at FF; idle 8.0% and decomposition 31.9% of full load). The integration notes
-([doc/integration.rst](doc/integration.rst)) give flow-16's clock
-insertion delays and drop (flow-17's are the same). Sign-off's workload power is 73.95 mW on
-flow-16 (flow-15: 73.93 mW; flow-12: 74.25 mW).
+The power table in the specification is flow-16's (`make power-table
+POWER_RUN=flow-16`: 27.63 mW of standard cells at TT on full load, 22.18 mW
+at SS and 35.79 mW at FF; idle 8.0% and decomposition 31.9% of full load);
+flow-18's own power check gives 27.64 mW, 8.1% and 32.0%. The integration
+notes ([doc/integration.rst](doc/integration.rst)) give flow-18's clock
+insertion delays and drop. Sign-off's workload power is 73.97 mW on
+flow-18 (flow-16: 73.95 mW).
 
 ### Open
 
-Nothing is pending at sign-off. Weaknesses that remain:
+Pending at sign-off (flow-18, `signoff/pending`):
 
-* Thin margins: port skew 43.1 ps at SS and 44.2 ps at FF against
-  44.45 ps, hold +2.3 ps at FF. The early port register
-  `u_warp.u_coord.g_pixel_partial[1].reduced[0]` (-43.1 ps) has no move in
-  the Vt stage, since the tree's buffers are RVT.
-* The ECO and trim rounds still estimate the routes of the nets that they
-  resize far too low on the background lane's wide fan-out nets (30 to
-  36 ps); the Vt stage recovers it without routing (97 cells, SLVT share
-  2.6% of the 25% allowed).
+* slack: setup -8.3 ps at SS on 3 of 22,227 endpoints, from `layer_ready`
+  through a 75-load buffer net whose route the repair rounds estimated far
+  too low, and from `fill_valid` to the enables of fill pin gate 15.
+* clocks: port skew 56.4 ps at SS (`u_warp.fg_wdata[236]`, after the
+  trim round's move of fill pin gate 7 came out late once routed);
+  clock-pin slew 80.2 ps at TT on 24 output queue entry pins.
+* electrical: slew at FF 323.6 ps on 10 pins of the same 75-load net.
+
+Weaknesses that remain:
+
+* The ECO and trim rounds estimate the routes of the nets that they
+  resize or buffer far too low on wide fan-out nets (30 to 36 ps on
+  flow-16's background lane, about 135 ps of wire on flow-18's
+  `layer_ready` net); the Vt stage recovers part of it without routing.
 * The trim round's set of port registers leaves out the scan chains' end
-  registers (sign-off counts them; the Vt stage does), and its clock moves
-  carry macro clock pins under a moved node without counting them.
+  registers (sign-off counts them; the Vt stage does), its clock moves are
+  judged on estimated clock nets, and they carry macro clock pins under a
+  moved node without counting them.
+* The testbench runs the register port sweep with two lanes only; the
+  bench cannot set `LANES`, and the front end does not depend on it.
 
-### Closed since flow-10
+### Closed since flow-10 (on flow-16 and flow-17, release 1.1)
 
 * slack: setup at SS from -53.2 ps (flow-10) to +8.3 ps, hold at FF from
   -28.5 ps to +2.3 ps (flow-16). The trim round moved the fill pin runs'
@@ -140,31 +143,32 @@ block's flat timing; there is no separate flat-timing script.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C | 889 ps | setup WNS +8.3 ps at SS; +117.2 ps at TT, +160.4 ps at FF | flow-17 |
-| hold | 0 ps | +2.3 ps at FF, +18.5 ps at SS, +14.0 ps at TT; shift mode the same or better | flow-17 |
-| port skew | 44.45 ps | 43.1 ps at SS, 41.4 ps at TT, 44.2 ps at FF (0 of 918 port registers over) | flow-17 |
-| clock-pin slew, TT | 60 ps | 51.6 ps | flow-17 |
-| register clock | 10 ns, asynchronous | crossings pass (6 of 6) | flow-17 |
-| modes | `func`, `shift` | both judged; sdc, constrained and exceptions pass | flow-17 |
-| full scan | 16 chains | 16 chains, regrouped by clock net; shift through every chain of the final netlist passes (9,877 bits); the reset synchronizers' four flops left out | flow-17 |
-| outline | 1.5:1 at 56% | 264.6 x 176.4 um, 54.9% in sign-off's count | flow-17 |
-| pin edges | north, south, east by interface | pass | `make check-floorplan` on flow-17 |
-| routing layers | M1 to M7, supply M8 and M9 | routing check passes: 0 opens or shorts; 701,326 um of wire | flow-17 |
-| DRC, LVS | no class beyond a stock block's | LVS passes; DRC: no judged marker (258 rules) | flow-17 |
-| static IR drop | 3% per rail | VDD 1.92%, VSS 1.66% | flow-17 |
-| SLVT share | 25% of cells at most | 2.6% | flow-17 |
-| idle and decomposition power | 15% and 40% of full load | 8.0% and 31.9% (standard cells, full load 27.63 mW at TT, routed netlist with parasitics, `make check-power`); sign-off's workload power with the SRAMs 73.95 mW | flow-17 |
-| flops behind clock gates | 90% at least | 99.7% | flow-17 |
-| window read to pixel | 9 cycles at most | 7 cycles at full rate, 9 after a two-cycle `pix_ready` dip | `make check-latency` at e9ceb69 |
+| core clock, SS 0.63 V 100 C | 889 ps | **miss**: setup WNS -8.3 ps at SS on 3 endpoints (TNS -18.0 ps); +66.3 ps at TT, +95.1 ps at FF | flow-18 |
+| hold | 0 ps | +5.4 ps at FF, +11.4 ps at SS, +13.7 ps at TT; shift mode the same | flow-18 |
+| port skew | 44.45 ps | **miss**: 56.4 ps at SS (2 of 916 port registers over), 54.1 ps at TT, 49.5 ps at FF | flow-18 |
+| clock-pin slew, TT | 60 ps | **miss**: 80.2 ps on 24 of 9,914 pins | flow-18 |
+| register clock | 10 ns, asynchronous | crossings pass (6 of 6); `reg_clk` port registers within 5.4 ps of their mean | flow-18 |
+| modes | `func`, `shift` | both judged; sdc, constrained and exceptions pass | flow-18 |
+| full scan | 16 chains | 16 chains, regrouped by clock net; shift through every chain of the final netlist passes (9,916 bits); the reset synchronizers' four flops left out | flow-18 |
+| outline | 1.5:1 at 56% | 264.6 x 176.4 um, 55.2% | `make check-floorplan` on flow-18 |
+| pin edges | north, south, east by interface | pass | `make check-floorplan` on flow-18 |
+| routing layers | M1 to M7, supply M8 and M9 | routing check passes: 0 opens or shorts; 700,070 um of wire | flow-18 |
+| DRC, LVS | no class beyond a stock block's | LVS passes; DRC: no judged marker | flow-18 |
+| static IR drop | 3% per rail | VDD 1.72%, VSS 1.51% | flow-18 |
+| electrical | slew 320 ps | **miss** at FF: 323.6 ps on 10 pins; SS 289.8 ps and TT 300.9 ps pass | flow-18 |
+| SLVT share | 25% of cells at most | 2.1% | flow-18 |
+| idle and decomposition power | 15% and 40% of full load | 8.1% and 32.0% (standard cells, full load 27.64 mW at TT, routed netlist with parasitics, `make check-power`); sign-off's workload power with the SRAMs 73.97 mW | flow-18 |
+| flops behind clock gates | 90% at least | 99.7% | flow-18 |
+| window read to pixel | 9 cycles at most | 7 cycles at full rate, 9 after a two-cycle `pix_ready` dip | `make check-latency` on flow-18 |
 | output tile throughput | 384 cycles | 384 cycles | testbench `workload` |
 | layers tile throughput | 256 cycles | 256 cycles | testbench `workload` |
-| cells | about 50,000 | 62,265 at synthesis, 76,261 placed after the Vt stage (58,279 in sign-off's count, buffers and ties aside) | flow-17 |
+| cells | about 50,000 | 62,819 at synthesis, 78,472 placed after the Vt stage | flow-18 |
 
 Sign-off's source checks pass on this RTL: the testbench's twelve runs
 (16 of 16 items), coverage (100% of lines and branches) and mutants, with
 three survivors that no input within the specification exposes (see
-below). On flow-16's layout the gate-level bench (24 of 24), equivalence,
-RTL match, structure, LVS and routing pass.
+below). On flow-18's layout the gate-level bench (24 of 24), equivalence,
+RTL match, structure, crossings, LVS and routing pass.
 
 ## Surviving mutants
 
