@@ -31,10 +31,11 @@ cause. flow-18 is the layout of the register port change of commit
 97154cc (the request's fields are sampled with `reg_req`), built from
 synthesis in a clean clone (`FLOW_THREADS=8 ROUTE_THREADS=12`; stages up
 to the ECO at 97154cc, the trim stage and after at a99c2cd, whose changes
-touch no earlier stage's input) and signed off at commit 0877bd7 with its
-views. Every own check passed on flow-18's database. All figures below
+touch no earlier stage's input); `make signoff` ran at commit 0877bd7,
+which holds its views. Every own check passed on flow-18's database. All figures below
 are from flow-18's sign-off run unless a row names another run. Local CI
-(`.ci/run` with an empty HOME) passed on commit f1c50fa in 15 minutes.
+(`.ci/run` with an empty HOME) passed on commits f1c50fa and 42d5796, 13
+to 15 minutes each.
 
 The last signed-off design is release 1.1 (flow-17, below), whose RTL
 still has the register port fault that commit 97154cc mends: with a host
