@@ -159,7 +159,7 @@ What is left
 ------------
 
 The layout of the changed RTL misses three sign-off checks by small
-margins, and this session had no time for another routed round. The
+margins, and no further routed round has been run. The
 causes are the ones that earlier runs listed as weaknesses: the repair
 rounds estimate rerouted wide fan-out nets too low (the 75-load
 ``layer_ready`` net here), and the trim round's clock moves are judged on
