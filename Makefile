@@ -10,7 +10,7 @@ export RTL_FILES
 SETTINGS := flow/config.tcl flow/setup.tcl
 SDC := constraints/func.sdc constraints/shift.sdc /opt/signoff/sdc.tcl
 
-.PHONY: synth floorplan pdn global-place place clock clock-balance route-global route eco trim vt final check-flow check-floorplan check-floorplan-cases ci-flow early clean-flow FORCE
+.PHONY: synth floorplan pdn global-place place clock clock-balance route-global route eco trim vt fix final check-flow check-floorplan check-floorplan-cases ci-flow early clean-flow FORCE
 .DELETE_ON_ERROR:
 
 # A stage reruns when the content of its inputs changes, not their dates: its
@@ -136,10 +136,26 @@ $(BUILD)/vt.odb: $(BUILD)/vt.inputs
 	$(OPENROAD) -log $(BUILD)/vt.log flow/eco_vt.tcl > /dev/null
 	@grep "^VT" $(BUILD)/vt.log
 
+# Last ECO round on the flavour stage's database: the misses that are left,
+# each mended where it arises; routes the nets it touches
+fix: $(BUILD)/fix.odb
+$(BUILD)/fix.inputs: $(BUILD)/vt.odb $(SETTINGS) $(SDC) flow/eco_fix.tcl flow/route_fix.tcl flow/clock_ports.tcl flow/local_guides.tcl flow/check_wiring.tcl FORCE
+	$(stamp)
+$(BUILD)/fix.odb: $(BUILD)/fix.inputs
+	$(OPENROAD) -log $(BUILD)/fix.log flow/eco_fix.tcl > /dev/null || { grep "FAIL" $(BUILD)/fix.log; exit 1; }
+	@grep "^FIX" $(BUILD)/fix.log
+	@if ! $(OPENROAD) -log $(BUILD)/route_fix.log flow/route_fix.tcl > /dev/null; then \
+	  echo "FIX: routing the touched nets failed:"; grep -m 3 "ERROR" $(BUILD)/route_fix.log; \
+	  mv $(BUILD)/route_fix.log $(BUILD)/route_fix_touched.log; \
+	  ECO_ROUTE=full $(OPENROAD) -log $(BUILD)/route_fix.log flow/route_fix.tcl > /dev/null; \
+	fi
+	DB=$(BUILD)/fix.odb $(OPENROAD) -log $(BUILD)/check_wiring_fix.log flow/check_wiring.tcl > /dev/null || \
+	  { grep "^FAIL" $(BUILD)/check_wiring_fix.log; exit 1; }
+
 # Final database, netlist, parasitics, GDS and picture
 KIT := $(FLOW_HOME)/platforms/asap7
 final: $(BUILD)/final.gds
-$(BUILD)/final.inputs: $(BUILD)/vt.odb $(SETTINGS) $(SDC) flow/final.tcl flow/image.py FORCE
+$(BUILD)/final.inputs: $(BUILD)/fix.odb $(SETTINGS) $(SDC) flow/final.tcl flow/image.py FORCE
 	$(stamp)
 $(BUILD)/final.odb: $(BUILD)/final.inputs
 	$(OPENROAD) -log $(BUILD)/final.log flow/final.tcl > /dev/null

@@ -1,7 +1,7 @@
 # Final database and DEF, then timing on extracted parasitics
 source flow/setup.tcl
 set ::clock_tree_built 1
-open_stage vt later
+open_stage fix later
 set block [ord::get_db_block]
 
 # Net names that are port names
