@@ -652,8 +652,8 @@ wiring check runs on the result.
 Both rounds resize cells, whose nets are then routed again, and on the
 background lane's wide fan-out nets the routed delay came out 30 to 36 ps
 above the rounds' estimates (flow-15's ECO: +15.0 ps estimated, -14.9 ps
-routed; flow-16's trim round: +15.2 and -20.6 ps). The last step before
-the final stage (``flow/eco_vt.tcl``) therefore changes only threshold
+routed; flow-16's trim round: +15.2 and -20.6 ps). The flavour stage
+(``flow/eco_vt.tcl``) therefore changes only threshold
 flavours: the kit's RVT, LVT and SLVT cells have the same size and pins
 (their LEF macros differ only in the threshold layer), so a swap keeps
 every route and the extracted parasitics stay exact. Round by round, the
@@ -666,6 +666,43 @@ at FF then comes within 2 ps or a port register on that buffer falls below
 -40 ps; an early port register has no such move, since the tree's buffers
 are RVT, and is reported. Other clock tree cells and registers are not
 swapped.
+
+A last round, the fix stage (``flow/eco_fix.tcl``), mends on the flavour
+stage's database, with the trim round's extracted parasitics (exact there,
+since flavour swaps change no wire), what the earlier rounds leave; each
+rule acts on the cause of one kind of miss and is reported:
+
+* A signal net of 20 loads or more with a load over 300 ps of slew (the
+  limit is 320 ps at FF), or with a load that misses 10 ps of setup behind
+  over 40 ps of wire, has its loads split by halving the longer side of
+  their spread until each group holds 20 at most; each group gets a
+  BUFx6f at its centre, driven by the net's driver.
+* A port register beyond 44 ps after the mean (in the flow's timing,
+  within 2 ps of sign-off's on flow-18) behind a clock gate of four
+  registers or fewer gets the gate's smallest size that brings them
+  within 32 ps with 10 ps of enable slack left. Otherwise the highest
+  branch above it (through buffers and clock gates) whose port registers
+  are all beyond 32 ps, with at most 16 other registers, is joined to the
+  input net of the buffer above it, if that brings them within 32 ps and
+  every data pin and enable in the branch keeps 3 ps of setup.
+* A clock gate whose enable misses setup, ahead of port registers that
+  are all more than 15 ps early, gets a BUFx4 ahead of its clock pin: the
+  check and its registers come later together.
+* A clock buffer whose registers see over 62 ps of clock slew at SS (56 ps
+  at TT, by flow-18's ratio of 0.90; sign-off's limit is 60 ps at TT) and
+  that stands more than 5 um from the centre of its loads' spread moves
+  there.
+
+Hold repair with a 5 ps margin follows, and slew repair if a violation is
+left; there is no setup repair, because on flow-18's database it turned a
+-4.4 ps enable into -14.7 ps of estimate, the placement estimate of each
+net that it changed reading worse than the extracted parasitics it
+replaced. The splits are made inside the incremental global-route session
+(made before it, some of their nets got no guides), the clock edits
+before it as in the trim round. Only new, resized and moved cells are
+legalized; the nets that they touch, and the nets that a cell left or
+joined, lose their wires and are routed in detail over the rest
+(``flow/route_fix.tcl``), and the wiring check runs on the result.
 
 The final stage renames any net that carries a port's name without
 being that port's net (the shared tie-low net was called ``scan_out[0]``,

@@ -257,7 +257,7 @@ four-state, latency, SLVT and shift-reset checks with their bad cases, and
 |---|---|
 | `make signoff` | the flow to GDS, `signoff run` with every check in both modes, and the own checks |
 | `make final` | routed database, DEF, SPEF and GDS in `build/flow/` |
-| `make place`, `make clock`, `make clock-balance`, `make route-global`, `make route`, `make eco`, `make trim`, `make vt` | the flow up to that stage |
+| `make place`, `make clock`, `make clock-balance`, `make route-global`, `make route`, `make eco`, `make trim`, `make vt`, `make fix` | the flow up to that stage |
 | `make bench`, `make mutants` | the testbench's twelve runs and the mutation check, through `signoff` |
 | `make check-floorplan` | outline, utilization, keep-outs, pin sides, macro orientation, routing layers and scan chains |
 | `make check-clock-gating` | share of flops behind a clock gate |
