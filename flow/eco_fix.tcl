@@ -230,32 +230,66 @@ foreach inst [$block getInsts] {
 }
 
 # ---------------------------------------------------------------------------
-# Clock leaves with slow far loads: the buffer moved to its loads' centre
+# Clock leaves with slow far loads: the buffer moved, or far registers buffered
 # ---------------------------------------------------------------------------
 # Sign-off's clock-pin slew limit is 60 ps at TT, at register clock pins;
 # on flow-18 the TT slews were 0.90 of the SS ones here, so a buffer whose
-# registers see over 62 ps at SS (56 ps at TT) is moved to the centre of
-# its loads' spread when it stands more than 5 um from it.
+# registers see over 62 ps at SS (56 ps at TT) is mended. If its loads
+# spread over 60 um or less, it moves to the centre of their spread when it
+# stands more than 5 um from it. Over a wider spread each register over
+# 62 ps gets a BUFx4f (SLVT) beside its clock pin, which restores the edge
+# for about 15 ps of delay (flow-19: the port register tree's buffer above
+# the camera, background and fill ready flops, whose loads spread over
+# 111 x 62 um, moved to the centre and gave the camera ready flop 95.7 ps
+# at TT; those flops sat 19, 6 and -3 ps from the mean at SS).
 set moved {}
 set sinks {}
 foreach reg $tree_sinks { dict set sinks $reg 1 }
-foreach name [array names tree_children] {
+set edge_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_SL]
+set edge_buffers 0
+foreach name [lsort [array names tree_children]] {
   if {$name eq ""} continue
   set inst [$block findInst $name]
   if {![string match BUF* [[$inst getMaster] getName]]} continue
   set net [[output_of $inst] getNet]
   set worst 0.0
+  set slow {}
   set x0 1e12; set y0 1e12; set x1 -1e12; set y1 -1e12
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     if {[dict exists $sinks [[$iterm getInst] getName]]} {
-      set worst [expr {max($worst, [get_property [iterm_pin $iterm] slew_max_rise])}]
+      set slew [get_property [iterm_pin $iterm] slew_max_rise]
+      set worst [expr {max($worst, $slew)}]
+      if {$slew > 62.0} { lappend slow [list $iterm $slew] }
     }
     lassign [[$iterm getInst] getLocation] x y
     set x0 [expr {min($x0, $x)}]; set y0 [expr {min($y0, $y)}]
     set x1 [expr {max($x1, $x)}]; set y1 [expr {max($y1, $y)}]
   }
   if {$worst <= 62.0} continue
+  set loads [expr {[llength [$net getITerms]] - 1}]
+  if {max($x1 - $x0, $y1 - $y0) > [ord::microns_to_dbu 60]} {
+    foreach pair $slow {
+      lassign $pair iterm slew
+      set reg [$iterm getInst]
+      set buffer [odb::dbInst_create $block $edge_master fix_clock_edge_$edge_buffers]
+      lassign [$reg getLocation] x y
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      set edge_net [odb::dbNet_create $block fix_clock_edge_net_$edge_buffers]
+      $edge_net setSigType CLOCK
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $edge_net
+      $iterm disconnect
+      $iterm connect $edge_net
+      dict set changed_nets [$edge_net getName] 1
+      puts [format "FIX: fix_clock_edge_%d beside %s (%.1f ps at SS on %s, %d loads over %.1f x %.1f um)" \
+        $edge_buffers [$reg getName] $slew $name $loads [um [expr {$x1 - $x0}]] [um [expr {$y1 - $y0}]]]
+      incr edge_buffers
+    }
+    dict set changed_nets [$net getName] 1
+    continue
+  }
   set cx [expr {($x0 + $x1) / 2}]; set cy [expr {($y0 + $y1) / 2}]
   lassign [$inst getLocation] x y
   set distance [expr {abs($x - $cx) + abs($y - $cy)}]
@@ -266,9 +300,9 @@ foreach name [array names tree_children] {
   $inst setLocation $cx $cy
   dict set moved $name 1
   puts [format "FIX: clock buffer %s (%.1f ps at its registers, %d loads) moved %.1f um to their centre" \
-    $name $worst [expr {[llength [$net getITerms]] - 1}] [um $distance]]
+    $name $worst $loads [um $distance]]
 }
-puts "FIX: [dict size $moved] clock buffers moved"
+puts "FIX: [dict size $moved] clock buffers moved, $edge_buffers clock edge buffers"
 global_connect
 report_state "after the clock moves"
 report_checks -path_delay max -corner ss -group_path_count 6 -format end
