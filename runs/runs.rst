@@ -184,3 +184,12 @@ their typical-only views and are estimates.
      - 0 judged markers
      - 10,926
      - :doc:`flow_18`
+   * - flow-19
+     - sign-off (flow-18's databases through the flavour stage, then the fix stage of 218b711: SIGNOFF FAIL, 26 passed, clocks open on clock-pin slew, slack and electrical failed only on their stale pending rows)
+     - +3.0
+     - 0
+     - +4.4 (FF)
+     - 0
+     - 0 judged markers
+     - 10,931
+     - :doc:`flow_19`
