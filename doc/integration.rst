@@ -190,8 +190,8 @@ either stop at the outline or lie on the block's M8 straps. The block's
 static IR drop is computed with ideal supplies at its M9 pins. The drop of
 the SoC grid up to those pins adds to it, so the SoC grid may take only
 what the block's figure leaves of the specification's 3% per rail. On
-flow-18 that figure is 1.72% on VDD (12.0 mV at (19.1, 160.7) um) and
-1.51% on VSS (10.6 mV), so the SoC grid may drop up to about 1.2% of the
+flow-20 that figure is 1.72% on VDD (12.0 mV at (19.1, 160.7) um) and
+1.52% on VSS (10.6 mV), so the SoC grid may drop up to about 1.2% of the
 supply before the block's pins (flow-16: 1.92% and 1.66%; flow-12,
 without the top VDD strap: VDD 3.04%).
 
@@ -205,8 +205,8 @@ SoC need hold no relation between them. In scan shift both run at 10 ns.
 Each instance builds its own clock trees, and the delay from a clock pin
 to the block's registers is large. The timing models carry it as
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on each clock
-pin. In the views of flow-18 (rising edge, ps; flow-16's views gave
-412.5 and 633.5 ps for the SS minimum and maximum of ``clk``):
+pin. In the views of flow-20 (rising edge, ps; flow-18's views gave
+464.0 and 669.6 ps for the SS minimum and maximum of ``clk``):
 
 .. list-table::
    :header-rows: 1
@@ -217,15 +217,15 @@ pin. In the views of flow-18 (rising edge, ps; flow-16's views gave
      - FF min
      - FF max
    * - ``clk``
-     - 464.0
-     - 669.6
-     - 272.2
-     - 413.8
+     - 463.5
+     - 670.5
+     - 272.0
+     - 414.6
    * - ``reg_clk``
-     - 130.1
-     - 149.0
-     - 70.8
-     - 82.0
+     - 130.3
+     - 149.1
+     - 70.9
+     - 82.4
 
 The SoC's clock tree must treat each instance's ``clk`` and ``reg_clk``
 pins as sinks with that insertion delay of their own (OpenROAD's
@@ -328,7 +328,7 @@ the resets directly, bypassing the synchronizers. In capture
 
    * - chains
      - clock
-     - flops each (flow-18)
+     - flops each (flow-20)
    * - 0 to 3, 5 to 8, 10 to 13
      - ``clk``
      - 653
@@ -339,7 +339,7 @@ the resets directly, bypassing the synchronizers. In capture
      - ``reg_clk``
      - 118
 
-That is 9,910 scan flops (the stitching log of flow-18). The four flops of the two reset synchronizers
+That is 9,910 scan flops (the stitching log of flow-18, whose stitched database flow-20 carries on). The four flops of the two reset synchronizers
 are not scanned. The scan flop has only an inverted output, so every link
 inverts, and a chain of odd length returns its data inverted at
 ``scan_out``. The chains are stitched after global placement and regrouped
@@ -351,11 +351,14 @@ final netlist.
 Open items
 ----------
 
-The current design (flow-18) is not signed off: setup at SS, port skew,
-clock-pin slew at TT and slew at FF miss by small margins, and
-``signoff/pending`` lists each with its figure. The figures on this page
-are flow-18's, and the views in ``views/`` are its own. Release 1.1
-(flow-17) is signed off but has the register port fault that the current
-RTL mends (a host reset with the register port early in an access could
-start a write with its reset values), so it suits an SoC only where the
-control processor is never reset apart from the block.
+The current design (flow-20) is signed off: ``signoff`` gave SIGNOFF
+PASS on its database, and ``signoff/pending`` is empty. Its setup margin
+at SS is +0.7 ps (the fill pin gate enables from ``fill_valid``) and its
+port skew 43.6 ps against 44.45 ps, so an SoC that drives ``fill_valid``
+later than the port budget allows has nothing to spare. The figures on
+this page are flow-20's, and the views in ``views/`` are its own. The
+stages up to the flavour stage were made in flow-18's run; a full
+``make signoff`` from one clean checkout has not been run on this design.
+Release 1.1 (flow-17) has the register port fault that the current RTL
+mends (a host reset with the register port early in an access could start
+a write with its reset values).

@@ -689,9 +689,14 @@ rule acts on the cause of one kind of miss and is reported:
   are all more than 15 ps early, gets a BUFx4 ahead of its clock pin: the
   check and its registers come later together.
 * A clock buffer whose registers see over 62 ps of clock slew at SS (56 ps
-  at TT, by flow-18's ratio of 0.90; sign-off's limit is 60 ps at TT) and
-  that stands more than 5 um from the centre of its loads' spread moves
-  there.
+  at TT, by flow-18's ratio of 0.90; sign-off's limit is 60 ps at TT)
+  moves to the centre of its loads' spread if they spread over 60 um or
+  less and it stands more than 5 um from that centre. Over a wider spread
+  it stays, and each of its registers over 62 ps gets a BUFx4f (SLVT)
+  beside its clock pin, which restores the edge for about 15 ps of delay:
+  on flow-19 the port register tree's buffer above the ready flops, moved
+  to the centre of a 111 x 62 um spread, gave the camera ready flop
+  95.7 ps at TT.
 
 Hold repair with a 5 ps margin follows, and slew repair if a violation is
 left; there is no setup repair, because on flow-18's database it turned a

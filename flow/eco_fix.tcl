@@ -12,7 +12,8 @@
 # - a leaf of the foreground clock came out of the trim round's routing
 #   56 ps after the clock's mean, beyond the port budget's window;
 # - a queue entry leaf buffer stands at one corner of its 35 loads, and its
-#   far loads' clock slew read 80.2 ps at TT against 60;
+#   far loads' clock slew read 80.2 ps at TT against 60 (and the port
+#   register tree's buffer above the ready flops drives loads 111 um apart);
 # - the enable of fill pin gate 15 runs 93 um from the fill-valid logic and
 #   missed setup at the gate by 5 ps.
 source flow/setup.tcl
@@ -241,7 +242,8 @@ foreach inst [$block getInsts] {
 # for about 15 ps of delay (flow-19: the port register tree's buffer above
 # the camera, background and fill ready flops, whose loads spread over
 # 111 x 62 um, moved to the centre and gave the camera ready flop 95.7 ps
-# at TT; those flops sat 19, 6 and -3 ps from the mean at SS).
+# at TT; sign-off read those flops 18.6, 8.9 and 2.2 ps after the mean at
+# SS).
 set moved {}
 set sinks {}
 foreach reg $tree_sinks { dict set sinks $reg 1 }

@@ -193,3 +193,12 @@ their typical-only views and are estimates.
      - 0 judged markers
      - 10,931
      - :doc:`flow_19`
+   * - flow-20
+     - sign-off (flow-18's databases through the flavour stage, then the fix stage of 73217d5 with clock edge buffers: SIGNOFF PASS, 29 passed)
+     - +0.7
+     - 0
+     - +6.5 (FF)
+     - 0
+     - 0 judged markers
+     - 10,931
+     - :doc:`flow_20`

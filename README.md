@@ -11,7 +11,7 @@ hold the tile buffers and the window banks.
 
 ![Routed design](doc/images/routed.png)
 
-The picture is the routed design of run flow-18 on the 264.6 x 176.4 um
+The picture is the routed design of run flow-20 on the 264.6 x 176.4 um
 outline (made by `flow/route_image.py` from its final DEF): standard cells
 without filler in blue, the ten SRAMs in grey, pins in red, and the signal
 wiring of M5 (red), M6 (green) and M7 (violet). The eight window banks
@@ -21,40 +21,44 @@ layer pins.
 
 ## Status
 
-**The current RTL is not signed off: SIGNOFF FAIL on flow-18**
-([runs/flow_18.rst](runs/flow_18.rst)), 26 checks passed, slack, clocks
-and electrical failed by small margins (setup -8.3 ps at SS on 3
-endpoints, port skew 56.4 ps against 44.45 ps on 2 port registers,
-clock-pin slew 80.2 ps against 60 ps on 24 pins, slew at FF 323.6 ps
-against 320 ps on 10 pins). Each miss stands in `signoff/pending` with its
-cause. flow-18 is the layout of the register port change of commit
-97154cc (the request's fields are sampled with `reg_req`), built from
-synthesis in a clean clone (`FLOW_THREADS=8 ROUTE_THREADS=12`; stages up
-to the ECO at 97154cc, the trim stage and after at a99c2cd, whose changes
-touch no earlier stage's input); `make signoff` ran at commit 0877bd7,
-which holds its views. Every own check passed on flow-18's database. All figures below
-are from flow-18's sign-off run unless a row names another run. Local CI
-(`.ci/run` with an empty HOME) passed on commits f1c50fa and 42d5796, 13
-to 15 minutes each.
+**The current RTL is signed off: SIGNOFF PASS on flow-20**
+([runs/flow_20.rst](runs/flow_20.rst)), 29 checks passed (not
+applicable: frozen, antenna, levels, faults, record), every own check
+passed, and `signoff/pending` is empty. flow-20 is the layout of the
+register port change of commit 97154cc (the request's fields are sampled
+with `reg_req`): flow-18's databases from synthesis through the flavour
+stage, built in a clean clone with an empty build folder
+([runs/flow_18.rst](runs/flow_18.rst)), and then the fix stage, the last
+ECO round, at commit 73217d5 (`FLOW_THREADS=8 ROUTE_THREADS=12`).
+`make signoff` ran in that clone at commit 7132427, which holds flow-20's
+views. The stages rerun by the content of their inputs, and no input of
+an earlier stage changed between the commits at which the stages ran, but
+a full `make signoff` from one clean checkout has not been run on this
+design (it takes about five hours). The margins are thin: setup +0.7 ps
+at SS on the fill pin gate enables, port skew 43.6 ps against 44.45 ps.
+All figures below are from flow-20's sign-off run unless a row names
+another run.
 
-The last signed-off design is release 1.1 (flow-17, below), whose RTL
-still has the register port fault that commit 97154cc mends: with a host
-that is reset together with the register port, a reset in the first two
-`reg_clk` cycles of an access could start a write with the host's reset
-values.
+The run before, flow-19 ([runs/flow_19.rst](runs/flow_19.rst)), was the
+fix stage's first version: it closed setup, slew and port skew and left
+clock-pin slew at 95.7 ps on three ready flops, whose far clock buffer it
+had moved; flow-20 buffers those flops' clock pins instead.
 
 ### Releases
 
-Release 1.1 is commit 71ab6db (tag `v1.1`): the RTL, constraints, flow
+Release 1.1 is commit 71ab6db: the RTL, constraints, flow
 and views of flow-16 and flow-17, signed off. `signoff run
 signoff/tapiolite.toml --release` on flow-17's database, with the locked
 limits file beside the clone, gave **SIGNOFF PASS** with 30 checks passed
 (lock included; not applicable: frozen, antenna, levels, faults) in 18
 minutes on 12 cores (runs/flow_17.rst). Its figures: setup +8.3 ps at
 SS, hold +2.3 ps at FF, port skew 43.1 ps, clock-pin slew 51.6 ps, IR VDD
-1.92%.
+1.92%. Its RTL still has the register port fault that commit 97154cc
+mends: with a host that is reset together with the register port, a
+reset in the first two `reg_clk` cycles of an access could start a write
+with the host's reset values. No release has been cut from flow-20.
 
-Release 1.0 is commit 2657e08 (tag `v1.0`): the RTL, constraints, flow and
+Release 1.0 is commit 2657e08: the RTL, constraints, flow and
 views of flow-12, released with flow-12's misses listed (runs/flow_12.rst),
 since closure had not reached SIGNOFF PASS then. `signoff run signoff/tapiolite.toml --release`
 on flow-12's database gave SIGNOFF FAIL with 25 checks passed; failed: ir,
@@ -63,37 +67,54 @@ drc (the stale M6.W.2 pending row alone), slack, clocks and electrical.
 The power table in the specification is flow-16's (`make power-table
 POWER_RUN=flow-16`: 27.63 mW of standard cells at TT on full load, 22.18 mW
 at SS and 35.79 mW at FF; idle 8.0% and decomposition 31.9% of full load);
-flow-18's own power check gives 27.64 mW, 8.1% and 32.0%. The integration
-notes ([doc/integration.rst](doc/integration.rst)) give flow-18's clock
-insertion delays and drop. Sign-off's workload power is 73.97 mW on
-flow-18 (flow-16: 73.95 mW).
+flow-20's own power check gives 27.67 mW, 8.2% and 32.1%. The integration
+notes ([doc/integration.rst](doc/integration.rst)) give flow-20's clock
+insertion delays and drop. Sign-off's workload power is 74.0 mW on
+flow-20 (flow-16: 73.95 mW).
 
 ### Open
 
-Pending at sign-off (flow-18, `signoff/pending`):
+Nothing is pending at sign-off (flow-20). Weaknesses that remain:
 
-* slack: setup -8.3 ps at SS on 3 of 22,227 endpoints, from `layer_ready`
-  through a 75-load buffer net whose route the repair rounds estimated far
-  too low, and from `fill_valid` to the enables of fill pin gate 15.
-* clocks: port skew 56.4 ps at SS (`u_warp.fg_wdata[236]`, after the
-  trim round's move of fill pin gate 7 came out late once routed);
-  clock-pin slew 80.2 ps at TT on 24 output queue entry pins.
-* electrical: slew at FF 323.6 ps on 10 pins of the same 75-load net.
-
-Weaknesses that remain:
-
+* Thin margins: setup +0.7 ps at SS (`fill_valid` to the fill pin gate
+  enables, as routed in flow-18) and port skew 0.85 ps inside its window
+  (the fill pin data flops behind gates 7 and 8).
+* No full `make signoff` from one clean checkout has been run on the
+  current commit; flow-20's databases come from one clone built stage by
+  stage at four commits whose changes touch no earlier stage's input.
 * The ECO and trim rounds estimate the routes of the nets that they
   resize or buffer far too low on wide fan-out nets (30 to 36 ps on
   flow-16's background lane, about 135 ps of wire on flow-18's
-  `layer_ready` net); the Vt stage recovers part of it without routing.
+  `layer_ready` net); the flavour stage recovers part of it without
+  routing, and the fix stage splits such nets by their loads' places.
 * The trim round's set of port registers leaves out the scan chains' end
-  registers (sign-off counts them; the Vt stage does), its clock moves are
-  judged on estimated clock nets, and they carry macro clock pins under a
-  moved node without counting them.
+  registers (sign-off counts them; the flavour and fix stages do), its
+  clock moves are judged on estimated clock nets, and they carry macro
+  clock pins under a moved node without counting them.
+* The ECO, trim and fix rounds repeat their preamble, their local-guide
+  steps and their touched-net route scripts (`flow/eco.tcl`,
+  `flow/eco_trim.tcl`, `flow/eco_fix.tcl`, `flow/route_*.tcl`); the fix
+  stage sources the shared `flow/local_guides.tcl` and
+  `flow/clock_ports.tcl`, and moving the older rounds onto them changes
+  their inputs, so it waits for a full rebuild.
 * The testbench runs the register port sweep with two lanes only; the
   bench cannot set `LANES`, and the front end does not depend on it.
 
-### Closed since flow-10 (on flow-16 and flow-17, release 1.1)
+### Closed on flow-19 and flow-20 (flow-18's misses)
+
+* slack: setup at SS from -8.3 ps to +0.7 ps. The 75-load `layer_ready`
+  net (95 ps of wire to its far loads) is split among four buffers by
+  place, and fill pin gate 15 and its copy, whose flops were 26 ps early,
+  get a buffer ahead of their clock pins.
+* clocks: port skew from 56.4 ps to 43.6 ps at SS (`fg_wdata[236]` hung
+  38 ps higher on its leaf's input net; the classify control gate, with
+  one flop, from ICGx5 to ICGx1); clock-pin slew from 80.2 ps to 49.0 ps
+  at TT (the queue entry leaf buffer moved to its loads' centre, a
+  BUFx4f beside each ready flop on the port register tree's widest net).
+* electrical: slew at FF from 323.6 ps on 10 pins to none over (worst
+  296.2 ps at SS).
+
+### Closed from flow-10 to flow-17 (release 1.1)
 
 * slack: setup at SS from -53.2 ps (flow-10) to +8.3 ps, hold at FF from
   -28.5 ps to +2.3 ps (flow-16). The trim round moved the fill pin runs'
@@ -134,9 +155,9 @@ commit 97154cc samples the register request's fields at the edge that
 first samples `reg_req`, so that a host reset with the register port
 cannot start an access with its reset values
 ([runs/flow_18.rst](runs/flow_18.rst)). That change was laid out again
-(flow-18) rather than patched by an ECO, so no ECO script or patch stands
-outside the flow: the ECO, trim and Vt stages are stages of
-`make signoff`. The
+(flow-18, finished by the fix stage in flow-20) rather than patched by an
+ECO, so no ECO script or patch stands outside the flow: the ECO, trim,
+flavour and fix stages are stages of `make signoff`. The
 outline is fixed at 264.6 x 176.4 um (46,675 um2), a locked goal.
 
 The block is one flat level, so the timing that `signoff` reports is the
@@ -144,31 +165,31 @@ block's flat timing; there is no separate flat-timing script.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C | 889 ps | **miss**: setup WNS -8.3 ps at SS on 3 endpoints (TNS -18.0 ps); +66.3 ps at TT, +95.1 ps at FF | flow-18 |
-| hold | 0 ps | +5.4 ps at FF, +11.4 ps at SS, +13.7 ps at TT; shift mode the same | flow-18 |
-| port skew | 44.45 ps | **miss**: 56.4 ps at SS (2 of 916 port registers over), 54.1 ps at TT, 49.5 ps at FF | flow-18 |
-| clock-pin slew, TT | 60 ps | **miss**: 80.2 ps on 24 of 9,914 pins | flow-18 |
-| register clock | 10 ns, asynchronous | crossings pass (6 of 6); `reg_clk` port registers within 5.4 ps of their mean | flow-18 |
-| modes | `func`, `shift` | both judged; sdc, constrained and exceptions pass | flow-18 |
-| full scan | 16 chains | 16 chains, regrouped by clock net; shift through every chain of the final netlist passes (9,916 bits); the reset synchronizers' four flops left out | flow-18 |
-| outline | 1.5:1 at 56% | 264.6 x 176.4 um, 55.2% | `make check-floorplan` on flow-18 |
-| pin edges | north, south, east by interface | pass | `make check-floorplan` on flow-18 |
-| routing layers | M1 to M7, supply M8 and M9 | routing check passes: 0 opens or shorts; 700,070 um of wire | flow-18 |
-| DRC, LVS | no class beyond a stock block's | LVS passes; DRC: no judged marker | flow-18 |
-| static IR drop | 3% per rail | VDD 1.72%, VSS 1.51% | flow-18 |
-| electrical | slew 320 ps | **miss** at FF: 323.6 ps on 10 pins; SS 289.8 ps and TT 300.9 ps pass | flow-18 |
-| SLVT share | 25% of cells at most | 2.1% | flow-18 |
-| idle and decomposition power | 15% and 40% of full load | 8.1% and 32.0% (standard cells, full load 27.64 mW at TT, routed netlist with parasitics, `make check-power`); sign-off's workload power with the SRAMs 73.97 mW | flow-18 |
-| flops behind clock gates | 90% at least | 99.7% | flow-18 |
-| window read to pixel | 9 cycles at most | 7 cycles at full rate, 9 after a two-cycle `pix_ready` dip | `make check-latency` on flow-18 |
+| core clock, SS 0.63 V 100 C | 889 ps | setup WNS +0.7 ps at SS; +99.5 ps at TT, +148.0 ps at FF | flow-20 |
+| hold | 0 ps | +6.5 ps at FF, +8.9 ps at SS, +8.8 ps at TT; shift mode the same | flow-20 |
+| port skew | 44.45 ps | 43.6 ps at SS, 39.4 ps at TT, 35.1 ps at FF (0 of 916 port registers over) | flow-20 |
+| clock-pin slew, TT | 60 ps | 49.0 ps, 0 of 9,914 pins over | flow-20 |
+| register clock | 10 ns, asynchronous | crossings pass (6 of 6); `reg_clk` port registers within 5.3 ps of their mean | flow-20 |
+| modes | `func`, `shift` | both judged; sdc, constrained and exceptions pass | flow-20 |
+| full scan | 16 chains | 16 chains, regrouped by clock net; shift through every chain of the final netlist passes (9,916 bits); the reset synchronizers' four flops left out | flow-20 |
+| outline | 1.5:1 at 56% | 264.6 x 176.4 um, 55.2% | `make check-floorplan` on flow-20 |
+| pin edges | north, south, east by interface | pass | `make check-floorplan` on flow-20 |
+| routing layers | M1 to M7, supply M8 and M9 | routing check passes: 0 opens or shorts; 700,330 um of wire | flow-20 |
+| DRC, LVS | no class beyond a stock block's | LVS passes; DRC: no judged marker | flow-20 |
+| static IR drop | 3% per rail | VDD 1.72%, VSS 1.52% | flow-20 |
+| electrical | slew 320 ps | no pin over; worst 296.2 ps at SS, 283.2 ps at FF | flow-20 |
+| SLVT share | 25% of cells at most | 2.2% | flow-20 |
+| idle and decomposition power | 15% and 40% of full load | 8.2% and 32.1% (standard cells, full load 27.67 mW at TT, routed netlist with parasitics, `make check-power`); sign-off's workload power with the SRAMs 74.0 mW | flow-20 |
+| flops behind clock gates | 90% at least | 99.7% | flow-20 |
+| window read to pixel | 9 cycles at most | 7 cycles at full rate, 9 after a two-cycle `pix_ready` dip | `make check-latency` on flow-20 |
 | output tile throughput | 384 cycles | 384 cycles | testbench `workload` |
 | layers tile throughput | 256 cycles | 256 cycles | testbench `workload` |
-| cells | about 50,000 | 62,819 at synthesis, 78,472 placed after the Vt stage | flow-18 |
+| cells | about 50,000 | 62,819 at synthesis, 78,519 placed after the fix stage | flow-20 |
 
 Sign-off's source checks pass on this RTL: the testbench's twelve runs
 (16 of 16 items), coverage (100% of lines and branches) and mutants, with
 three survivors that no input within the specification exposes (see
-below). On flow-18's layout the gate-level bench (24 of 24), equivalence,
+below). On flow-20's layout the gate-level bench (24 of 24), equivalence,
 RTL match, structure, crossings, LVS and routing pass.
 
 ## Surviving mutants
