@@ -167,3 +167,7 @@ estimates of the moved clock nets (fill pin gate 7). A next round would
 buffer the ``layer_ready`` net by its loads' places, move fill pin gate 7
 back and re-time its flops, and rebalance the output queue entry
 branches; each needs a routed round of about an hour.
+
+flow-19 and flow-20 (runs/flow_19.rst, runs/flow_20.rst) carry on from
+this run's flavour-stage database with a last ECO round, the fix stage;
+flow-20 reaches SIGNOFF PASS.

@@ -37,7 +37,9 @@ a full `make signoff` from one clean checkout has not been run on this
 design (it takes about five hours). The margins are thin: setup +0.7 ps
 at SS on the fill pin gate enables, port skew 43.6 ps against 44.45 ps.
 All figures below are from flow-20's sign-off run unless a row names
-another run.
+another run. Local CI (`.ci/run` with an empty HOME) passed on commit
+ca80c1e in 10 minutes; the commit after it changes only README and run
+record text.
 
 The run before, flow-19 ([runs/flow_19.rst](runs/flow_19.rst)), was the
 fix stage's first version: it closed setup, slew and port skew and left
