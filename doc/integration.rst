@@ -251,7 +251,8 @@ Each must be held low for at least 40 ns with both clocks running.
 At power-up the SoC starts both clocks, holds both resets low for at least
 40 ns and then releases them in either order. The register port accepts an
 access from the first ``reg_clk`` cycle after ``reg_rst_n`` is released
-and completes it once the core is out of reset. Both passes are disabled
+and completes it once the core is out of reset. ``reg_req`` must be 0
+from power-up until ``reg_rst_n`` is released. Both passes are disabled
 after reset (``CTRL`` is 0), so software sets ``BLEND``, ``DEPTH_RANGE``,
 ``AGE_LIMIT`` and ``FILL_COLOR`` and then enables the passes. A reset of
 one domain alone is allowed, and :doc:`interface` (Resets) says what it
@@ -351,14 +352,15 @@ final netlist.
 Open items
 ----------
 
-The current design (flow-20) is signed off: ``signoff`` gave SIGNOFF
-PASS on its database, and ``signoff/pending`` is empty. Its setup margin
-at SS is +0.7 ps (the fill pin gate enables from ``fill_valid``) and its
-port skew 43.6 ps against 44.45 ps, so an SoC that drives ``fill_valid``
-later than the port budget allows has nothing to spare. The figures on
-this page are flow-20's, and the views in ``views/`` are its own. The
-stages up to the flavour stage were made in flow-18's run; a full
-``make signoff`` from one clean checkout has not been run on this design.
+The current design is not signed off yet. The requirements call it signed
+off when one ``make signoff`` from a clean checkout gives SIGNOFF PASS and
+every own script passes, and no such run has been made on it. flow-20, its
+layout, was built stage by stage in one clone at several commits, and
+``signoff`` gave SIGNOFF PASS on that database. Its setup margin at SS is
++0.7 ps (the fill pin gate enables from ``fill_valid``) and its port skew
+43.6 ps against 44.45 ps, so an SoC that drives ``fill_valid`` later than
+the port budget allows has nothing to spare. The figures on this page are
+flow-20's, and the views in ``views/`` are its own.
 Release 1.1 (flow-17) has the register port fault that the current RTL
 mends (a host reset with the register port early in an access could start
 a write with its reset values).

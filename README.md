@@ -21,25 +21,22 @@ layer pins.
 
 ## Status
 
-**The current RTL is signed off: SIGNOFF PASS on flow-20**
-([runs/flow_20.rst](runs/flow_20.rst)), 29 checks passed (not
-applicable: frozen, antenna, levels, faults, record), every own check
-passed, and `signoff/pending` is empty. flow-20 is the layout of the
-register port change of commit 97154cc (the request's fields are sampled
-with `reg_req`): flow-18's databases from synthesis through the flavour
-stage, built in a clean clone with an empty build folder
-([runs/flow_18.rst](runs/flow_18.rst)), and then the fix stage, the last
-ECO round, at commit 73217d5 (`FLOW_THREADS=8 ROUTE_THREADS=12`).
-`make signoff` ran in that clone at commit 7132427, which holds flow-20's
-views. The stages rerun by the content of their inputs, and no input of
-an earlier stage changed between the commits at which the stages ran, but
-a full `make signoff` from one clean checkout has not been run on this
-design (it takes about five hours). The margins are thin: setup +0.7 ps
-at SS on the fill pin gate enables, port skew 43.6 ps against 44.45 ps.
-All figures below are from flow-20's sign-off run unless a row names
-another run. Local CI (`.ci/run` with an empty HOME) passed on commit
-ca80c1e in 10 minutes; the commit after it changes only README and run
-record text.
+**The current design is not signed off yet.** The requirements call it
+signed off when one `make signoff` from a clean checkout gives SIGNOFF
+PASS and every own script passes, and no such run has been made on it.
+Its layout, flow-20 ([runs/flow_20.rst](runs/flow_20.rst)), was built
+stage by stage in one clone: flow-18's databases from synthesis through
+the flavour stage ([runs/flow_18.rst](runs/flow_18.rst)), then the fix
+stage, the last ECO round, at commit 73217d5 (`FLOW_THREADS=8
+ROUTE_THREADS=12`). `signoff` on that database at commit 7132427 gave
+SIGNOFF PASS with 29 checks passed (not applicable: frozen, antenna,
+levels, faults, record), and every own check passed; `signoff/pending` is
+empty. flow-20 is the layout of the register port change of commit 97154cc
+(the request's fields are sampled with `reg_req`). The margins are thin:
+setup +0.7 ps at SS on the fill pin gate enables, port skew 43.6 ps
+against 44.45 ps. All figures below are from flow-20's sign-off run unless
+a row names another run. Local CI (`.ci/run` with an empty HOME) passed on
+commit ca80c1e in 10 minutes; the commits after it change only text.
 
 The run before, flow-19 ([runs/flow_19.rst](runs/flow_19.rst)), was the
 fix stage's first version: it closed setup, slew and port skew and left
@@ -76,14 +73,16 @@ flow-20 (flow-16: 73.95 mW).
 
 ### Open
 
-Nothing is pending at sign-off (flow-20). Weaknesses that remain:
+The design is not signed off until one `make signoff` from a clean
+checkout passes; `signoff` on flow-20's database passed, and
+`signoff/pending` is empty. Weaknesses that remain:
 
 * Thin margins: setup +0.7 ps at SS (`fill_valid` to the fill pin gate
   enables, as routed in flow-18) and port skew 0.85 ps inside its window
   (the fill pin data flops behind gates 7 and 8).
-* No full `make signoff` from one clean checkout has been run on the
-  current commit; flow-20's databases come from one clone built stage by
-  stage at four commits whose changes touch no earlier stage's input.
+* No `make signoff` from one clean checkout has been run on the current
+  commit; flow-20's databases come from one clone built stage by stage at
+  four commits whose changes touch no earlier stage's input.
 * The ECO and trim rounds estimate the routes of the nets that they
   resize or buffer far too low on wide fan-out nets (30 to 36 ps on
   flow-16's background lane, about 135 ps of wire on flow-18's
