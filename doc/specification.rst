@@ -684,7 +684,16 @@ rule acts on the cause of one kind of miss and is reported:
   branch above it (through buffers and clock gates) whose port registers
   are all beyond 32 ps, with at most 16 other registers, is joined to the
   input net of the buffer above it, if that brings them within 32 ps and
-  every data pin and enable in the branch keeps 3 ps of setup.
+  every data pin and enable in the branch keeps 3 ps of setup. Where no
+  branch can be so hung, the branches from the register up are tried
+  through a new buffer on that net (BUFx2 or BUFx4f, SLVT, LVT or RVT),
+  whose delay takes back part of the step; of the buffers that leave 3 ps
+  of setup, timed again with the buffer in place (the shorter common
+  clock path takes more slack than the step), and bring the registers
+  within 40 ps, the one that brings the register nearest the mean stays.
+  On flow-21's database a foreground write data flop 57.9 ps late had
+  38.9 ps of scan-in slack for a direct step of 37.8 ps, and the classify
+  valid flop at 49.1 ps a step of 76.7 ps for 71.3 ps of slack.
 * A clock gate whose enable misses setup, ahead of port registers that
   are all more than 15 ps early, gets a BUFx4 ahead of its clock pin: the
   check and its registers come later together.

@@ -16,6 +16,13 @@
 #   register tree's buffer above the ready flops drives loads 111 um apart);
 # - the enable of fill pin gate 15 runs 93 um from the fill-valid logic and
 #   missed setup at the gate by 5 ps.
+# On flow-21's database (the same RTL and flow from a clean checkout, whose
+# detailed routing came out otherwise) two late port registers could not
+# be hung directly: a foreground write data flop 57.9 ps after the mean,
+# whose scan-in pin had 38.9 ps of setup slack for a step of 37.8 ps, and
+# the classify valid flop at 49.1 ps, whose one-flop gate at a smaller
+# size did not bring it within the window and whose whole step of 76.7 ps
+# exceeded its 71.3 ps of slack. Such a branch is hung through a buffer.
 source flow/setup.tcl
 set ::clock_tree_built 1
 open_stage vt later
@@ -100,13 +107,36 @@ report_offsets "FIX port registers before the clock moves" $offset
 set hung {}
 # A clock gate's sizes, smallest first
 set gate_sizes {ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R}
-proc branch_fits {regs shift} {
+proc branch_fits {regs shift {limit ""}} {
   global offset window
+  if {$limit eq ""} { set limit $window }
   foreach r $regs {
-    if {[dict exists $offset $r] && abs([dict get $offset $r] - $shift) > $window} { return 0 }
+    if {[dict exists $offset $r] && abs([dict get $offset $r] - $shift) > $limit} { return 0 }
   }
   return 1
 }
+# Least setup slack of a branch's data pins and gate enables
+proc branch_least {branch regs} {
+  global block
+  set least 1e9
+  foreach n [subtree_nodes $branch] {
+    if {[is_master $n ICG*]} {
+      set least [expr {min($least, [get_property [get_pins $n/ENA] slack_max])}]
+    } elseif {$n in $regs} {
+      foreach pin {D SI} {
+        if {[[$block findInst $n] findITerm $pin] ne "NULL"} {
+          set least [expr {min($least, [get_property [get_pins $n/$pin] slack_max])}]
+        }
+      }
+    }
+  }
+  return $least
+}
+# A branch hung through a buffer: the buffers tried, fastest flavour first
+set hang_masters {BUFx2_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx4f_ASAP7_75t_L
+  BUFx2_ASAP7_75t_R BUFx4f_ASAP7_75t_R}
+set hang_window 40.0
+set hang_buffers 0
 foreach {reg off} [lsort -stride 2 -index 1 -real -decreasing $offset] {
   if {$off <= $trigger} break
   if {[dict exists $hung $reg]} continue
@@ -156,18 +186,7 @@ foreach {reg off} [lsort -stride 2 -index 1 -real -decreasing $offset] {
     set target $tree_input($above)
     set shift [expr {[arrival [pin_name $tree_input($branch)]] - [arrival [pin_name $target]]}]
     set regs [subtree_registers $branch]
-    set least 1e9
-    foreach n [subtree_nodes $branch] {
-      if {[is_master $n ICG*]} {
-        set least [expr {min($least, [get_property [get_pins $n/ENA] slack_max])}]
-      } elseif {$n in $regs} {
-        foreach pin {D SI} {
-          if {[[$block findInst $n] findITerm $pin] ne "NULL"} {
-            set least [expr {min($least, [get_property [get_pins $n/$pin] slack_max])}]
-          }
-        }
-      }
-    }
+    set least [branch_least $branch $regs]
     if {![branch_fits $regs $shift] || $least - $shift < 3.0} {
       puts [format "FIX: %s of %s (%+.1f ps) not hung: %.1f ps earlier, least setup slack %.1f ps" \
         $branch $reg $off $shift $least]
@@ -183,6 +202,74 @@ foreach {reg off} [lsort -stride 2 -index 1 -real -decreasing $offset] {
       $branch [llength $regs] $off $least [[$target getNet] getName] $shift]
     set done 1
     break
+  }
+  # Where no branch can be hung directly, because the whole step would take
+  # more setup slack than the branch has, a branch is hung through a buffer
+  # on the same net: its delay takes back part of the step. The branches
+  # are tried from the register up, the smallest step first, since a try
+  # that fails leaves the net above on placement estimates for the rest of
+  # this round. Of the buffers that leave 3 ps of setup slack, timed again
+  # with the buffer in place, and bring the branch's port registers within
+  # 40 ps (4 ps inside sign-off's window), the one that brings the register
+  # nearest the mean stays.
+  if {!$done} {
+    foreach branch $chain {
+      set above $tree_parent($branch)
+      if {$above eq "" || ![is_master $above BUF*] || $tree_parent($above) eq ""} continue
+      set target_net [[$tree_input($above) getNet] getName]
+      set regs [subtree_registers $branch]
+      set least [branch_least $branch $regs]
+      set iterm $tree_input($branch)
+      set old_net [$iterm getNet]
+      set before_arrival [arrival $reg/CLK]
+      set name fix_hang_$hang_buffers
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $hang_masters 0]] $name]
+      lassign [[$iterm getInst] getLocation] x y
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      set hang_net [odb::dbNet_create $block fix_hang_net_$hang_buffers]
+      $hang_net setSigType CLOCK
+      [$buffer findITerm A] connect [$block findNet $target_net]
+      [$buffer findITerm Y] connect $hang_net
+      $iterm disconnect
+      $iterm connect $hang_net
+      set best ""
+      set best_left 1e9
+      set tried {}
+      foreach master $hang_masters {
+        $buffer swapMaster [[ord::get_db] findMaster $master]
+        set shift [expr {$before_arrival - [arrival $reg/CLK]}]
+        set left [expr {abs($off - $shift)}]
+        # The slack is timed again: the common clock path gets shorter, so
+        # the step takes more slack than its own size.
+        set slack [branch_least $branch $regs]
+        lappend tried [format "%s %.1f/%.1f" [string map {_ASAP7_75t_ _} $master] $shift $slack]
+        if {[branch_fits $regs $shift $hang_window] && $slack >= 3.0 && $left < $best_left} {
+          set best $master
+          set best_shift $shift
+          set best_left $left
+        }
+      }
+      if {$best eq ""} {
+        $iterm disconnect
+        $iterm connect $old_net
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $hang_net
+        puts [format "FIX: %s of %s (%+.1f ps) not hung through a buffer on %s (ps earlier/slack: %s)" \
+          $branch $reg $off $target_net [join $tried ", "]]
+        continue
+      }
+      $buffer swapMaster [[ord::get_db] findMaster $best]
+      dict set changed_nets [$old_net getName] 1
+      dict set changed_nets $target_net 1
+      dict set changed_nets [$hang_net getName] 1
+      foreach r $regs { dict set hung $r 1 }
+      puts [format "FIX: %s (%d registers, worst %+.1f ps, least setup slack %.1f ps) hung through %s %s on %s: %.1f ps earlier" \
+        $branch [llength $regs] $off $least $best $name $target_net $best_shift]
+      incr hang_buffers
+      set done 1
+      break
+    }
   }
   if {!$done} { puts [format "FIX: no move for %s (%+.1f ps)" $reg $off] }
 }
