@@ -352,15 +352,17 @@ final netlist.
 Open items
 ----------
 
-The current design is not signed off yet. The requirements call it signed
-off when one ``make signoff`` from a clean checkout gives SIGNOFF PASS and
-every own script passes, and no such run has been made on it. flow-20, its
-layout, was built stage by stage in one clone at several commits, and
-``signoff`` gave SIGNOFF PASS on that database. Its setup margin at SS is
-+0.7 ps (the fill pin gate enables from ``fill_valid``) and its port skew
-43.6 ps against 44.45 ps, so an SoC that drives ``fill_valid`` later than
-the port budget allows has nothing to spare. The figures on this page are
-flow-20's, and the views in ``views/`` are its own.
+The current design is not signed off. One ``make signoff`` from a clean
+checkout (flow-21, commit fe88314) gave SIGNOFF FAIL: port skew 56.7 ps
+at SS against 44.45 ps on ``u_warp.fg_wdata[236]_reg``, and the committed
+timing models differ from the rebuilt ones, because the flow did not
+repeat its layout. Both stand in ``signoff/pending``. flow-20, the same
+RTL and flow built stage by stage, got SIGNOFF PASS on its own database;
+the figures on this page and the views in ``views/`` are flow-20's. Its
+setup margin at SS is +0.7 ps (the fill pin gate enables from
+``fill_valid``) and its port skew 43.6 ps against 44.45 ps, so an SoC
+that drives ``fill_valid`` later than the port budget allows has nothing
+to spare.
 Release 1.1 (flow-17) has the register port fault that the current RTL
 mends (a host reset with the register port early in an access could start
 a write with its reset values).

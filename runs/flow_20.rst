@@ -1,5 +1,5 @@
-flow-20: the fix stage with clock edge buffers, signed off
-==========================================================
+flow-20: the fix stage with clock edge buffers, SIGNOFF PASS on its database
+============================================================================
 
 flow-20 is ``make final views`` in flow-18's clone at commit 73217d5,
 ``FLOW_THREADS=8 ROUTE_THREADS=12``, 58 minutes. The commit changes only
@@ -86,6 +86,6 @@ flavour stage at a99c2cd, the fix stage at 73217d5. The stages rerun when
 the content of their inputs changes, and between those commits no input
 of an earlier stage changed, so a ``make signoff`` from one clean checkout
 of the same commit would run the same stages on the same inputs (flow-17
-repeated flow-16's figures so). That full run has not been made for
-flow-20. The commit after 7132427 changes comments of
+repeated flow-16's figures so). That full run, flow-21 (runs/flow_21.rst), did not repeat flow-20's
+layout. The commit after 7132427 changes comments of
 ``flow/eco_fix.tcl`` only.

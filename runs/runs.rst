@@ -202,3 +202,12 @@ their typical-only views and are estimates.
      - 0 judged markers
      - 10,931
      - :doc:`flow_20`
+   * - flow-21
+     - sign-off (one ``make signoff`` from a clean checkout of fe88314, flow-20's RTL and flow: SIGNOFF FAIL, 27 passed; clocks failed on port skew 56.7 ps, rebuilt on flow-20's committed timing models, since detailed routing came out otherwise)
+     - +6.3
+     - 0
+     - +2.7 (FF)
+     - 0
+     - 0 judged markers
+     - 10,935
+     - :doc:`flow_21`

@@ -21,22 +21,38 @@ layer pins.
 
 ## Status
 
-**The current design is not signed off yet.** The requirements call it
+**The current design is not signed off.** The requirements call it
 signed off when one `make signoff` from a clean checkout gives SIGNOFF
-PASS and every own script passes, and no such run has been made on it.
-Its layout, flow-20 ([runs/flow_20.rst](runs/flow_20.rst)), was built
-stage by stage in one clone: flow-18's databases from synthesis through
-the flavour stage ([runs/flow_18.rst](runs/flow_18.rst)), then the fix
-stage, the last ECO round, at commit 73217d5 (`FLOW_THREADS=8
-ROUTE_THREADS=12`). `signoff` on that database at commit 7132427 gave
-SIGNOFF PASS with 29 checks passed (not applicable: frozen, antenna,
-levels, faults, record), and every own check passed; `signoff/pending` is
-empty. flow-20 is the layout of the register port change of commit 97154cc
-(the request's fields are sampled with `reg_req`). The margins are thin:
-setup +0.7 ps at SS on the fill pin gate enables, port skew 43.6 ps
-against 44.45 ps. All figures below are from flow-20's sign-off run unless
-a row names another run. Local CI (`.ci/run` with an empty HOME) passed on
-commit ca80c1e in 10 minutes; the commits after it change only text.
+PASS and every own script passes. That run, flow-21
+([runs/flow_21.rst](runs/flow_21.rst)), made from a clean checkout of
+commit fe88314 with an empty build folder (`FLOW_THREADS=8
+ROUTE_THREADS=12 SIGNOFF_CORES=8`, 4 h 42 min), gave **SIGNOFF FAIL** with
+27 checks passed; every own check passed. Failed:
+
+* clocks: port skew 56.7 ps at SS against 44.45 ps (2 of 916 port
+  registers over, worst `u_warp.fg_wdata[236]_reg`);
+* rebuilt: the committed timing models in `views/` (flow-20's) differ from
+  the rebuilt ones. The flow did not repeat flow-18's layout: everything
+  up to the clock tree came out identical byte for byte, the clock
+  stage's database differed in 4,213 bytes with an identical DEF, and
+  detailed routing's track assignment then differed on identical guides.
+  The cause is not found.
+
+Both misses stand in `signoff/pending`. Setup (+6.3 ps at SS), hold
+(+2.7 ps at FF), clock-pin slew (50.3 ps), slew, IR drop (1.72%) and the
+rest passed. Commit 37c7cf5, after the run, lets the fix stage hang a
+late port register's branch through a buffer where a direct step would
+take more setup slack than it has; on flow-21's databases its edit step
+estimated no port register beyond 44 ps, but it has not been routed or
+signed off.
+
+flow-20 ([runs/flow_20.rst](runs/flow_20.rst)), the same RTL and flow
+built stage by stage in one clone (flow-18's databases through the
+flavour stage, then the fix stage at commit 73217d5), got SIGNOFF PASS
+with 29 checks passed on its own database, and `views/` holds its
+timing models and LEF. The figures below are from flow-20's sign-off run
+unless a row names another run. Local CI (`.ci/run` with an empty HOME)
+passed on commit fe88314 in 10 minutes.
 
 The run before, flow-19 ([runs/flow_19.rst](runs/flow_19.rst)), was the
 fix stage's first version: it closed setup, slew and port skew and left
@@ -73,16 +89,20 @@ flow-20 (flow-16: 73.95 mW).
 
 ### Open
 
-The design is not signed off until one `make signoff` from a clean
-checkout passes; `signoff` on flow-20's database passed, and
-`signoff/pending` is empty. Weaknesses that remain:
+The design is not signed off: flow-21, the `make signoff` from a clean
+checkout, failed clocks (port skew 56.7 ps) and rebuilt (views differ),
+and both stand in `signoff/pending`. Open besides:
 
-* Thin margins: setup +0.7 ps at SS (`fill_valid` to the fill pin gate
-  enables, as routed in flow-18) and port skew 0.85 ps inside its window
-  (the fill pin data flops behind gates 7 and 8).
-* No `make signoff` from one clean checkout has been run on the current
-  commit; flow-20's databases come from one clone built stage by stage at
-  four commits whose changes touch no earlier stage's input.
+* The flow does not repeat its layout from a clean checkout (flow-21
+  against flow-18 on the same inputs); until it does, the committed views
+  cannot match a rebuild, whatever the timing.
+* The fix stage's buffered hang (commit 37c7cf5) has been run only as far
+  as its edit step on flow-21's databases; no layout or sign-off run has
+  used it, and no `make signoff` from a clean checkout has been run on the
+  current commit.
+* Thin margins: flow-20 had setup +0.7 ps at SS (`fill_valid` to the fill
+  pin gate enables) and port skew 0.85 ps inside its window; flow-21 hold
+  +2.7 ps at FF.
 * The ECO and trim rounds estimate the routes of the nets that they
   resize or buffer far too low on wide fan-out nets (30 to 36 ps on
   flow-16's background lane, about 135 ps of wire on flow-18's
