@@ -52,7 +52,8 @@ flavour stage, then the fix stage at commit 73217d5), got SIGNOFF PASS
 with 29 checks passed on its own database, and `views/` holds its
 timing models and LEF. The figures below are from flow-20's sign-off run
 unless a row names another run. Local CI (`.ci/run` with an empty HOME)
-passed on commit fe88314 in 10 minutes.
+passed on commit 81b4311 in 10 minutes; the commit after it
+changes only this sentence.
 
 The run before, flow-19 ([runs/flow_19.rst](runs/flow_19.rst)), was the
 fix stage's first version: it closed setup, slew and port skew and left
